@@ -4,11 +4,11 @@ PYTHON ?= python3
 SIGNOFF_CONFIG := signoff/handaxe_pce.toml
 RTL := $(shell $(PYTHON) -c "import json;print(' '.join(json.load(open('design.json'))['files']))")
 PLACED := build/flow/results/asap7/handaxe_pce/base/3_place.odb
-CI_STEPS := function units flow early damaged
+CI_STEPS := function units xcheck flow early damaged
 
 include flow/flow.mk
 
-.PHONY: lint cases model bench mutants units ci ci-function ci-units ci-flow ci-early ci-damaged clean
+.PHONY: lint cases model bench mutants units xcheck ci ci-function ci-units ci-xcheck ci-flow ci-early ci-damaged clean
 
 lint:
 	verilator --lint-only -Wall -Wno-DECLFILENAME --top-module handaxe_pce tests/occ/kit_cells.sv macros/*.sv $(RTL)
@@ -25,6 +25,10 @@ bench:
 mutants:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage --out build/signoff-function
 
+xcheck:
+	$(PYTHON) scripts/xcheck.py
+	$(PYTHON) scripts/xcheck.py --netlist build/flow/results/asap7/handaxe_pce/base/1_2_yosys.v
+
 units:
 	OCC_BUILD=build/units/occ tests/occ/run
 	BUILD=build/units/issue tests/units/pce_issue/run
@@ -35,7 +39,7 @@ units:
 ci:
 	rm -rf build/ci
 	mkdir -p build/ci
-	-$(MAKE) -j3 ci-function ci-units ci-flow
+	-$(MAKE) -j4 ci-function ci-units ci-xcheck ci-flow
 	-$(MAKE) ci-early
 	-$(MAKE) ci-damaged
 	@passed=0; failed=0; \
@@ -46,11 +50,14 @@ ci:
 	echo "ci: $$passed passed, $$failed failed"; test $$failed -eq 0
 
 ci-function:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out build/signoff-function > build/ci/function.log 2>&1; \
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff-function > build/ci/function.log 2>&1; \
 	echo $$? > build/ci/function.rc; tail -8 build/ci/function.log
 
 ci-units:
 	$(MAKE) -j1 units > build/ci/units.log 2>&1; echo $$? > build/ci/units.rc; tail -3 build/ci/units.log
+
+ci-xcheck:
+	$(PYTHON) scripts/xcheck.py > build/ci/xcheck.log 2>&1; echo $$? > build/ci/xcheck.rc; tail -3 build/ci/xcheck.log
 
 ci-flow:
 	$(MAKE) -j1 flow-ci NUM_CORES=8 > build/ci/flow.log 2>&1; echo $$? > build/ci/flow.rc; tail -8 build/ci/flow.log

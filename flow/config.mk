@@ -77,3 +77,14 @@ export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/detail_place_post.tcl
 # Clock tree and later stages
 export HOLD_SLACK_MARGIN = 10
 export SETUP_SLACK_MARGIN = 0
+export PRE_CTS_TCL = $(FLOW_DIR)/cts_pre.tcl
+export POST_CTS_TCL = $(FLOW_DIR)/cts_post.tcl
+# Timing repair waits for the port budgets that follow the built tree (cts_post.tcl).
+export SKIP_CTS_REPAIR_TIMING = 1
+export HANDAXE_FLOW_SDC = $(PROJECT_ROOT)/constraints/handaxe_pce_flow.sdc
+export CTS_BUF_LIST = BUFx12_ASAP7_75t_SL
+# Two nets above the leaf, through a buffer of its own: about one buffer early, for the SRAMs' flat 50 ps hold (DR-9)
+export SRAM_CLOCK_TAP_LEVELS = 2
+export SRAM_CLOCK_BUFFER = BUFx12_ASAP7_75t_SL
+# cfg_clk's registers sat about 210 ps ahead of core_clk's after the first tree; about 21 ps a buffer at SS (DR-10)
+export CFG_CLOCK_DELAY_BUFFERS = 10

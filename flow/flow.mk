@@ -1,4 +1,4 @@
-# Physical design of handaxe_pce in ORFS, through placement
+# Physical design of handaxe_pce in ORFS
 
 FLOW_DIR := $(patsubst %/,%,$(dir $(lastword $(MAKEFILE_LIST))))
 PROJECT_ROOT := $(abspath $(FLOW_DIR)/..)
@@ -22,7 +22,7 @@ CHECK_FLOORPLAN = $(ORFS) run RUN_SCRIPT=$(PROJECT_ROOT)/scripts/check_floorplan
   CHECK_SDC=$(PROJECT_ROOT)/constraints/handaxe_pce_flow.sdc SCAN_REPORT=$(FLOW_BUILD)/reports/scan_chains.txt
 MODES = flow func shift capture
 
-.PHONY: synth floorplan place flow-ci flow-checks flow-checks-fail flow-picture flow-clean
+.PHONY: synth floorplan place cts route gds flow-ci flow-checks flow-checks-fail flow-picture flow-clean
 
 synth:
 	$(ORFS) synth
@@ -37,6 +37,15 @@ floorplan: synth $(FLOW_BUILD)/floorplan/floorplan.mk
 
 place: floorplan
 	$(ORFS) place
+
+cts: place
+	$(ORFS) do-cts
+
+route: cts
+	$(ORFS) do-route
+
+gds: route
+	$(ORFS) do-finish
 
 # Constraints, macros and supplies in every mode, then the floorplan and scan targets
 flow-checks:

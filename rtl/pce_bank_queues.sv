@@ -146,14 +146,32 @@ module pce_bank_queues
     end
 
     // Checks
+    // They wait for the first reset of their domain, because before it the state is
+    // whatever the simulator started with. The flags are bits, so they start at zero even
+    // where logic starts random.
+    bit core_reset_seen;
+    bit mc_reset_seen;
+
     always_ff @(posedge core_clock) begin
-      if (!core_reset && write_accept[bank]) begin
+      if (core_reset) begin
+        core_reset_seen <= 1'b1;
+      end
+    end
+
+    always_ff @(posedge mc_clock) begin
+      if (mc_reset) begin
+        mc_reset_seen <= 1'b1;
+      end
+    end
+
+    always_ff @(posedge core_clock) begin
+      if (core_reset_seen && !core_reset && write_accept[bank]) begin
         assert (occupancy[bank] < POINTER_WIDTH'(QUEUE_DEPTH));
       end
     end
 
     always_ff @(posedge mc_clock) begin
-      if (!mc_reset && read_accept[bank]) begin
+      if (mc_reset_seen && !mc_reset && read_accept[bank]) begin
         assert (queue_not_empty[bank]);
       end
     end

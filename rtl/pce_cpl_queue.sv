@@ -145,8 +145,18 @@ module pce_cpl_queue (
   end
 
   // Checks
+  // They wait for the first reset, because before it the state is whatever the simulator
+  // started with. The flag is a bit, so it starts at zero even where logic starts random.
+  bit reset_seen;
+
   always_ff @(posedge clock) begin
-    if (!reset) begin
+    if (reset) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clock) begin
+    if (reset_seen && !reset) begin
       assert (!(incoming_valid && !pop && buffer_valid[2]));
       assert (!(ram_write && stored == (ADDRESS_WIDTH + 1)'(DEPTH)));
       assert (!(completion_reserve && !completion_slot_available));

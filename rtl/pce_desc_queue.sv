@@ -185,8 +185,18 @@ module pce_desc_queue
   end
 
   // Checks
+  // They wait for the first reset, because before it the state is whatever the simulator
+  // started with. The flag is a bit, so it starts at zero even where logic starts random.
+  bit reset_seen;
+
   always_ff @(posedge clock) begin
-    if (!reset) begin
+    if (reset) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clock) begin
+    if (reset_seen && !reset) begin
       assert (!(incoming_valid && kept_count == 2'd2)) else $error("descriptor output buffer overflow");
       assert (!(ram_write && stored_count == DEPTH[POINTER_WIDTH:0])) else $error("descriptor queue overflow");
     end

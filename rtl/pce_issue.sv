@@ -468,8 +468,18 @@ module pce_issue
     end
 
     // Checks
+    // They wait for the first reset, because before it the state is whatever the simulator
+    // started with. The flag is a bit, so it starts at zero even where logic starts random.
+    bit reset_seen;
+
     always_ff @(posedge clock) begin
-      if (!reset && !restore) begin
+      if (reset) begin
+        reset_seen <= 1'b1;
+      end
+    end
+
+    always_ff @(posedge clock) begin
+      if (reset_seen && !reset && !restore) begin
         if (arrival[bank]) begin
           assert (head_count[bank] - {1'b0, pick[bank]} < 2'd2);
           assert (queue_read_data[MACRO][CMD_BANK_LSB+:BANK_WIDTH] == BANK_WIDTH'(bank));

@@ -452,8 +452,18 @@ module pce_read_check
   end
 
   // Checks
+  // They wait for the first reset, because before it the state is whatever the simulator
+  // started with. The flag is a bit, so it starts at zero even where logic starts random.
+  bit reset_seen;
+
   always_ff @(posedge clock) begin
-    if (!reset) begin
+    if (reset) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clock) begin
+    if (reset_seen && !reset) begin
       assert (!park || free_vector != '0);
       assert ((free_vector & hold_valid) == '0);
       assert (resident + COUNT_WIDTH'(c1_valid) <= COUNT_WIDTH'(HOLD_ENTRIES));

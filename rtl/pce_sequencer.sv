@@ -103,7 +103,7 @@ module pce_sequencer
 
   always_ff @(posedge clock) begin
     if (fifo_write) begin
-      fifo[write_pointer] <= '{tag: page_tag, bank: page_bank, row: page_row};
+      fifo[write_pointer] <= {page_tag, page_bank, page_row};
     end
   end
 

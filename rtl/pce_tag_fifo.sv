@@ -73,8 +73,19 @@ module pce_tag_fifo
 
   assign full = write_gray == {~read_gray_mc[POINTER_WIDTH-1:POINTER_WIDTH-2], read_gray_mc[POINTER_WIDTH-3:0]};
 
+  // The check waits for the first reset, because before it the state is whatever the
+  // simulator started with. The flag is a bit, so it starts at zero even where logic
+  // starts random.
+  bit reset_seen;
+
   always_ff @(posedge mc_clock) begin
-    if (!mc_reset && write_enable) begin
+    if (mc_reset) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge mc_clock) begin
+    if (reset_seen && !mc_reset && write_enable) begin
       assert (!full);
     end
   end

@@ -465,8 +465,18 @@ module pce_tracker
   assign allocated_regions = 8'(region_count);
 
   // Checks
+  // They wait for the first reset, because before it the state is whatever the simulator
+  // started with. The flag is a bit, so it starts at zero even where logic starts random.
+  bit reset_seen;
+
   always_ff @(posedge clock) begin
-    if (!reset) begin
+    if (reset) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clock) begin
+    if (reset_seen && !reset) begin
       assert (!region_allocate || (alloc_commands >> COUNT_WIDTH) == '0);
       assert (!region_allocate || free_available);
     end

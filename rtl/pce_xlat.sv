@@ -347,7 +347,7 @@ module pce_xlat
     case (state)
       STATE_IDLE: begin
         if (descriptor_valid) begin
-          state_next = rejected ? STATE_ALLOC : STATE_WALK;
+          state_next = state_t'(rejected ? STATE_ALLOC : STATE_WALK);
         end
       end
       STATE_WALK: begin
@@ -359,7 +359,7 @@ module pce_xlat
       end
       STATE_MISS: begin
         if (refill_request_registered && !refill_done) begin
-          state_next = refill_fault_registered ? STATE_ALLOC : STATE_REFILL;
+          state_next = state_t'(refill_fault_registered ? STATE_ALLOC : STATE_REFILL);
         end
       end
       STATE_REFILL: begin
@@ -367,7 +367,7 @@ module pce_xlat
       end
       STATE_ALLOC: begin
         if (allocated) begin
-          state_next = (alloc_status == STATUS_DONE) ? STATE_STREAM : STATE_IDLE;
+          state_next = state_t'((alloc_status == STATUS_DONE) ? STATE_STREAM : STATE_IDLE);
         end
       end
       STATE_STREAM: begin
