@@ -8,7 +8,7 @@ CI_STEPS := function units xcheck flow early damaged
 
 include flow/flow.mk
 
-.PHONY: lint cases model bench mutants units xcheck ci ci-function ci-units ci-xcheck ci-flow ci-early ci-damaged clean
+.PHONY: lint cases model bench mutants units xcheck xcheck-final signoff signoff-run ci ci-function ci-units ci-xcheck ci-flow ci-early ci-damaged clean
 
 lint:
 	verilator --lint-only -Wall -Wno-DECLFILENAME --top-module handaxe_pce tests/occ/kit_cells.sv macros/*.sv $(RTL)
@@ -34,6 +34,29 @@ units:
 	BUILD=build/units/issue tests/units/pce_issue/run
 	BUILD=build/units/tracker tests/units/tracker/run.sh
 	for unit in cfg desc_queue sequencer xlat; do BUILD=build/units/$$unit tests/units/run $$unit || exit 1; done
+
+# Sign-off from a clean checkout: the flow to GDS, the sign-off command and every own check on the result. No step
+# stops the others, and each one's status is reported at the end.
+SIGNOFF_STEPS := gds signoff-run scan-shift clock-trace clock-skew final-checks occ-pulse xcheck xcheck-final
+
+signoff:
+	rm -rf build/signoff-steps
+	mkdir -p build/signoff-steps
+	@for step in $(SIGNOFF_STEPS); do \
+	  echo "== $$step"; \
+	  $(MAKE) --no-print-directory $$step NUM_CORES=8 > build/signoff-steps/$$step.log 2>&1; \
+	  echo $$? > build/signoff-steps/$$step.rc; tail -4 build/signoff-steps/$$step.log; \
+	done
+	@passed=0; failed=0; for step in $(SIGNOFF_STEPS); do \
+	  if [ "$$(cat build/signoff-steps/$$step.rc)" = 0 ]; then passed=$$((passed + 1)); \
+	  else failed=$$((failed + 1)); echo "failed: $$step (build/signoff-steps/$$step.log)"; fi; \
+	done; echo "signoff steps: $$passed passed, $$failed failed"; test $$failed -eq 0
+
+signoff-run:
+	signoff run $(SIGNOFF_CONFIG)
+
+xcheck-final:
+	$(PYTHON) scripts/xcheck.py --netlist build/flow/results/asap7/handaxe_pce/base/6_final.v
 
 # Continuous integration: the function checks beside the flow through placement, then the placed checks
 ci:

@@ -12,8 +12,8 @@ export DESIGN_NICKNAME = handaxe_pce
 ifneq ($(FLOW_RTL),)
   export VERILOG_FILES = $(FLOW_RTL)
 else
-  export VERILOG_FILES = $(addprefix $(PROJECT_ROOT)/,$(shell python3 -c "import json; print(' '.join(json.load(open('$(PROJECT_ROOT)/design.json'))['files']))"))
-  export VERILOG_INCLUDE_DIRS = $(addprefix $(PROJECT_ROOT)/,$(shell python3 -c "import json; print(' '.join(json.load(open('$(PROJECT_ROOT)/design.json'))['inc'] or []))"))
+  export VERILOG_FILES := $(addprefix $(PROJECT_ROOT)/,$(shell python3 -c "import json; print(' '.join(json.load(open('$(PROJECT_ROOT)/design.json'))['files']))"))
+  export VERILOG_INCLUDE_DIRS := $(addprefix $(PROJECT_ROOT)/,$(shell python3 -c "import json; print(' '.join(json.load(open('$(PROJECT_ROOT)/design.json'))['inc'] or []))"))
 endif
 export SDC_FILE = $(PROJECT_ROOT)/constraints/handaxe_pce_flow.sdc
 
@@ -83,8 +83,8 @@ export POST_CTS_TCL = $(FLOW_DIR)/cts_post.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export HANDAXE_FLOW_SDC = $(PROJECT_ROOT)/constraints/handaxe_pce_flow.sdc
 export CTS_BUF_LIST = BUFx12_ASAP7_75t_SL
-# Two nets above the leaf, through a buffer of its own: about one buffer early, for the SRAMs' flat 50 ps hold (DR-9)
-export SRAM_CLOCK_TAP_LEVELS = 2
+# Three nets above the leaf, through a buffer of its own: SRAM inputs missed hold by up to 96 ps at FF with two (DR-9)
+export SRAM_CLOCK_TAP_LEVELS = 3
 export SRAM_CLOCK_BUFFER = BUFx12_ASAP7_75t_SL
 # cfg_clk's registers sat about 210 ps ahead of core_clk's after the first tree; about 21 ps a buffer at SS (DR-10)
 export CFG_CLOCK_DELAY_BUFFERS = 10

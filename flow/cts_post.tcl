@@ -87,6 +87,10 @@ orfs_write_db $::env(RESULTS_DIR)/4_1_cts_tree.odb
 if { [env_var_equals CTS_TREE_ONLY 1] } {
   return
 }
+# Hold buffers
+# About 9,000 endpoints miss hold after the tree, most of them scan paths and SRAM inputs, by up to 96 ps at FF.
+# The platform bars the HB delay cells with the other *xp* sizes; they give several BUFx2 delays in one cell.
+unset_dont_use [get_lib_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}]
 repair_timing_helper
 detailed_placement
 global_connect

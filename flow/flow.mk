@@ -95,3 +95,37 @@ flow-picture:
 flow-clean:
 	rm -rf $(FLOW_BUILD)/results $(FLOW_BUILD)/logs $(FLOW_BUILD)/reports $(FLOW_BUILD)/objects \
 	  $(FLOW_BUILD)/floorplan $(FLOW_CHECKS) $(FLOW_DAMAGED)
+
+# Own checks on the routed database
+FINAL_ODB = $(FLOW_RESULTS)/6_final.odb
+FINAL_SPEF = $(FLOW_RESULTS)/6_final.spef
+CHECK_ROUTED = $(ORFS) run FLOORPLAN_DIR=$(FLOW_BUILD)/floorplan
+
+.PHONY: clock-trace clock-skew final-checks scan-shift occ-pulse
+
+clock-trace:
+	mkdir -p $(FLOW_CHECKS)
+	$(CHECK_ROUTED) RUN_SCRIPT=$(PROJECT_ROOT)/scripts/clock_trace.tcl RUN_LOG_NAME_STEM=clock_trace \
+	  TRACE_ODB=$(FINAL_ODB) TRACE_REPORT=$(FLOW_CHECKS)/clock_trace.txt
+
+# One corner a session
+clock-skew:
+	mkdir -p $(FLOW_CHECKS)
+	status=0; for corner in slow fast; do \
+	  $(CHECK_ROUTED) RUN_SCRIPT=$(PROJECT_ROOT)/scripts/clock_skew.tcl RUN_LOG_NAME_STEM=clock_skew_$$corner \
+	    SKEW_CORNER=$$corner SKEW_ODB=$(FINAL_ODB) SKEW_SPEF=$(FINAL_SPEF) SKEW_FINAL=1 \
+	    SKEW_SDC=$(PROJECT_ROOT)/constraints/handaxe_pce_func.sdc SKEW_REPORT=$(FLOW_CHECKS)/clock_skew_$$corner.txt \
+	    || status=1; \
+	done; exit $$status
+
+final-checks:
+	mkdir -p $(FLOW_CHECKS)
+	$(CHECK_ROUTED) RUN_SCRIPT=$(PROJECT_ROOT)/scripts/check_final.py RUN_LOG_NAME_STEM=check_final \
+	  FINAL_ODB=$(FINAL_ODB) FINAL_ROUTED=1 FINAL_REPORT=$(FLOW_CHECKS)/final.txt
+
+scan-shift:
+	taskset -c 0-$$(($(NUM_CORES) - 1)) python3 $(PROJECT_ROOT)/scripts/scan_shift.py $(FLOW_RESULTS)/6_final.v \
+	  $(FLOW_BUILD)/reports/scan_chains.txt --build $(FLOW_BUILD)/scan_shift
+
+occ-pulse:
+	python3 $(PROJECT_ROOT)/scripts/occ_pulse.py --odb $(FINAL_ODB) --build $(FLOW_BUILD)/occ_pulse

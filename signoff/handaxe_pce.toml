@@ -21,6 +21,31 @@ sdc = ["constraints/handaxe_pce_shift.sdc"]
 name = "capture"
 sdc = ["constraints/handaxe_pce_capture.sdc"]
 
+# Feed points where the top's M8 straps would cross the M7 supply groups: VDD straps every 40 um from y = 20 um and
+# VSS straps between them, on the fourth wire of each group
+[power]
+sources.VDD = [
+  ["M7", 8.080, 20.0], ["M7", 8.080, 60.0], ["M7", 8.080, 100.0], ["M7", 8.080, 140.0], ["M7", 8.080, 180.0],
+  ["M7", 28.048, 20.0], ["M7", 28.048, 60.0], ["M7", 28.048, 100.0], ["M7", 28.048, 140.0], ["M7", 28.048, 180.0],
+  ["M7", 48.016, 20.0], ["M7", 48.016, 60.0], ["M7", 48.016, 100.0], ["M7", 48.016, 140.0], ["M7", 48.016, 180.0],
+  ["M7", 67.984, 20.0], ["M7", 67.984, 60.0], ["M7", 67.984, 100.0], ["M7", 67.984, 140.0], ["M7", 67.984, 180.0],
+  ["M7", 87.952, 20.0], ["M7", 87.952, 60.0], ["M7", 87.952, 100.0], ["M7", 87.952, 140.0], ["M7", 87.952, 180.0],
+  ["M7", 107.920, 20.0], ["M7", 107.920, 60.0], ["M7", 107.920, 100.0], ["M7", 107.920, 140.0], ["M7", 107.920, 180.0],
+  ["M7", 128.080, 20.0], ["M7", 128.080, 60.0], ["M7", 128.080, 100.0], ["M7", 128.080, 140.0], ["M7", 128.080, 180.0],
+  ["M7", 148.048, 20.0], ["M7", 148.048, 60.0], ["M7", 148.048, 100.0], ["M7", 148.048, 140.0], ["M7", 148.048, 180.0],
+  ["M7", 168.016, 20.0], ["M7", 168.016, 60.0], ["M7", 168.016, 100.0], ["M7", 168.016, 140.0], ["M7", 168.016, 180.0],
+]
+sources.VSS = [
+  ["M7", 18.064, 40.0], ["M7", 18.064, 80.0], ["M7", 18.064, 120.0], ["M7", 18.064, 160.0], ["M7", 18.064, 200.0],
+  ["M7", 38.032, 40.0], ["M7", 38.032, 80.0], ["M7", 38.032, 120.0], ["M7", 38.032, 160.0], ["M7", 38.032, 200.0],
+  ["M7", 58.000, 40.0], ["M7", 58.000, 80.0], ["M7", 58.000, 120.0], ["M7", 58.000, 160.0], ["M7", 58.000, 200.0],
+  ["M7", 77.968, 40.0], ["M7", 77.968, 80.0], ["M7", 77.968, 120.0], ["M7", 77.968, 160.0], ["M7", 77.968, 200.0],
+  ["M7", 97.936, 40.0], ["M7", 97.936, 80.0], ["M7", 97.936, 120.0], ["M7", 97.936, 160.0], ["M7", 97.936, 200.0],
+  ["M7", 118.096, 40.0], ["M7", 118.096, 80.0], ["M7", 118.096, 120.0], ["M7", 118.096, 160.0], ["M7", 118.096, 200.0],
+  ["M7", 138.064, 40.0], ["M7", 138.064, 80.0], ["M7", 138.064, 120.0], ["M7", 138.064, 160.0], ["M7", 138.064, 200.0],
+  ["M7", 158.032, 40.0], ["M7", 158.032, 80.0], ["M7", 158.032, 120.0], ["M7", 158.032, 160.0], ["M7", 158.032, 200.0],
+]
+
 [[macro]]
 name = "fakeram7_64x256"
 model = ["macros/fakeram7_64x256.sv"]
