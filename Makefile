@@ -37,6 +37,7 @@ units:
 
 # Sign-off from a clean checkout: the flow to GDS, the sign-off command and every own check on the result. No step
 # stops the others, and each one's status is reported at the end.
+# NUM_CORES and FLOW_CPUS pass on to the flow.
 SIGNOFF_STEPS := gds signoff-run scan-shift clock-trace clock-skew final-checks occ-pulse xcheck xcheck-final
 
 signoff:
@@ -44,7 +45,7 @@ signoff:
 	mkdir -p build/signoff-steps
 	@for step in $(SIGNOFF_STEPS); do \
 	  echo "== $$step"; \
-	  $(MAKE) --no-print-directory $$step NUM_CORES=8 > build/signoff-steps/$$step.log 2>&1; \
+	  $(MAKE) --no-print-directory $$step > build/signoff-steps/$$step.log 2>&1; \
 	  echo $$? > build/signoff-steps/$$step.rc; tail -4 build/signoff-steps/$$step.log; \
 	done
 	@passed=0; failed=0; for step in $(SIGNOFF_STEPS); do \
@@ -53,7 +54,7 @@ signoff:
 	done; echo "signoff steps: $$passed passed, $$failed failed"; test $$failed -eq 0
 
 signoff-run:
-	signoff run $(SIGNOFF_CONFIG)
+	taskset -c $(FLOW_CPUS) signoff run $(SIGNOFF_CONFIG)
 
 xcheck-final:
 	$(PYTHON) scripts/xcheck.py --netlist build/flow/results/asap7/handaxe_pce/base/6_final.v

@@ -191,6 +191,32 @@ core in reset, core to mc                            synchronizer
 each reset port into its domain                      reset synchronizer
 ==================================================  ======================================================
 
+Clock trees
+-----------
+
+Each controller sits at the mean position of its clock's sinks, near the middle of the die, and is held there while
+the tree is built. A buffer at each functional clock port drives the wire from the south edge to the controller. The
+tree builder then builds one tree for the clock gates and one for the free registers behind each controller, and
+balances the two with delay buffers. Its buffers are BUFx12 in SLVT, as are the controllers' gate and mux.
+
+The SRAM clock pins are taken off the net before the tree is built. Afterwards each gets a buffer of its own beside
+the pin, fed from the tree three levels above the leaf buffer nearest to it, so that the SRAMs are clocked a little
+ahead of their registers (DR-9). The bank-queue register files sit on the east edge, up to 130 um from the nearest
+core_clk leaf, and their write clocks arrive with the latest registers rather than ahead of them.
+
+cfg_clk has no common path with core_clk, so its port buffer is followed by ten more, which bring its registers to
+core_clk's latency at SS (DR-10). The chain scales with the corner and the core path's long port wire does not, so
+at FF the cfg registers are clocked about 60 ps ahead and hold repair covers the difference.
+
+Power grid
+----------
+
+The grid has M1 and M2 rails, an M5 and M6 mesh at a 5.4 um pitch, M5 straps over the SRAMs' M4 supply rails, and
+the supply pins as groups of eight minimum-width M7 wires on the block's own tracks, VDD and VSS groups alternating
+every 10 um (DR-8). Static IR is computed with the grid fed only where the top's M8 straps would cross the M7 groups.
+We assume VDD straps every 40 um from y = 20 um and VSS straps halfway between them, which gives 45 VDD and 40 VSS
+feed points.
+
 Sizing
 ------
 

@@ -8,13 +8,14 @@ FLOW_REPORTS = $(FLOW_BUILD)/reports/asap7/handaxe_pce/base
 FLOW_CHECKS = $(FLOW_BUILD)/checks
 FLOW_DAMAGED = $(FLOW_BUILD)/damaged
 NUM_CORES ?= 4
+FLOW_CPUS ?= 0-$(shell echo $$(($(NUM_CORES) - 1)))
 FLOW_RTL ?=
 
 # The platform's list plus the flops that have no scan twin (DFFHQx4, DFFLQx4)
 FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4*
 
 # The platform sets DONT_USE_CELLS and MAKE_TRACKS after the design's config.mk, so they go on the command line.
-ORFS = taskset -c 0-$$(($(NUM_CORES) - 1)) $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+ORFS = taskset -c $(FLOW_CPUS) $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(PROJECT_ROOT)/flow/config.mk WORK_HOME=$(FLOW_BUILD) NUM_CORES=$(NUM_CORES) \
   DONT_USE_CELLS='$(FLOW_DONT_USE)' MAKE_TRACKS=$(PROJECT_ROOT)/flow/make_tracks.tcl FLOW_RTL='$(FLOW_RTL)'
 CHECK_PLACED = $(ORFS) run RUN_SCRIPT=$(PROJECT_ROOT)/scripts/check_placed.tcl
@@ -124,7 +125,7 @@ final-checks:
 	  FINAL_ODB=$(FINAL_ODB) FINAL_ROUTED=1 FINAL_REPORT=$(FLOW_CHECKS)/final.txt
 
 scan-shift:
-	taskset -c 0-$$(($(NUM_CORES) - 1)) python3 $(PROJECT_ROOT)/scripts/scan_shift.py $(FLOW_RESULTS)/6_final.v \
+	taskset -c $(FLOW_CPUS) python3 $(PROJECT_ROOT)/scripts/scan_shift.py $(FLOW_RESULTS)/6_final.v \
 	  $(FLOW_BUILD)/reports/scan_chains.txt --build $(FLOW_BUILD)/scan_shift
 
 occ-pulse:
