@@ -107,7 +107,8 @@ module pce_xlat
   logic [MAPPING_WIDTH-1:0] hit_mapping;
 
   // Cache storage
-  logic [SETS-1:0]          way_valid [WAYS];
+  // A flat vector: as an array, synthesis took it for a memory with 3,072 write ports and spent ten minutes on it
+  logic [WAYS*SETS-1:0]     way_valid;
   logic [127:0]             ram01_read_data;
   logic [127:0]             ram23_read_data;
   logic [HALF_WIDTH-1:0]    way_data [WAYS];
@@ -167,7 +168,7 @@ module pce_xlat
 
   always_comb begin
     for (int way = 0; way < WAYS; way++) begin
-      set_ways[way] = way_valid[way][issue_set];
+      set_ways[way] = way_valid[way*SETS + int'(issue_set)];
     end
   end
 
@@ -307,11 +308,11 @@ module pce_xlat
     for (int way = 0; way < WAYS; way++) begin
       for (int set_index = 0; set_index < SETS; set_index++) begin
         if (reset) begin
-          way_valid[way][set_index] <= 1'b0;
+          way_valid[way*SETS + set_index] <= 1'b0;
         end else if (install && (install_way == 2'(way)) && (issue_set == SET_WIDTH'(set_index))) begin
-          way_valid[way][set_index] <= 1'b1;
+          way_valid[way*SETS + set_index] <= 1'b1;
         end else if (flush_now) begin
-          way_valid[way][set_index] <= 1'b0;
+          way_valid[way*SETS + set_index] <= 1'b0;
         end
       end
     end
