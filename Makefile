@@ -64,8 +64,7 @@ ci:
 	rm -rf build/ci
 	mkdir -p build/ci
 	-$(MAKE) -j4 ci-function ci-units ci-xcheck ci-flow
-	-$(MAKE) ci-early
-	-$(MAKE) ci-damaged
+	-$(MAKE) -j2 ci-early ci-damaged
 	@passed=0; failed=0; \
 	for step in $(CI_STEPS); do \
 	  if [ "$$(cat build/ci/$$step.rc 2>/dev/null)" = 0 ]; then passed=$$((passed + 1)); \

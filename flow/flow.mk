@@ -51,13 +51,18 @@ gds: route
 # Constraints, macros and supplies in every mode, then the floorplan and scan targets
 flow-checks:
 	mkdir -p $(FLOW_CHECKS)
-	status=0; for mode in $(MODES); do \
-	  $(CHECK_PLACED) RUN_LOG_NAME_STEM=check_placed_$$mode CHECK_ODB=$(FLOW_RESULTS)/3_place.odb \
-	    CHECK_SDC=$(PROJECT_ROOT)/constraints/handaxe_pce_$$mode.sdc CHECK_REPORT=$(FLOW_CHECKS)/placed_$$mode.txt || status=1; \
+	for mode in $(MODES); do \
+	  ( $(CHECK_PLACED) RUN_LOG_NAME_STEM=check_placed_$$mode CHECK_ODB=$(FLOW_RESULTS)/3_place.odb \
+	      CHECK_SDC=$(PROJECT_ROOT)/constraints/handaxe_pce_$$mode.sdc CHECK_REPORT=$(FLOW_CHECKS)/placed_$$mode.txt \
+	      > $(FLOW_CHECKS)/placed_$$mode.log 2>&1; echo $$? > $(FLOW_CHECKS)/placed_$$mode.rc ) & \
 	done; \
-	$(CHECK_FLOORPLAN) RUN_LOG_NAME_STEM=check_floorplan CHECK_ODB=$(FLOW_RESULTS)/3_place.odb \
-	  CHECK_FLOORPLAN_ODB=$(FLOW_RESULTS)/2_floorplan.odb CHECK_REPORT=$(FLOW_CHECKS)/floorplan.txt || status=1; \
-	exit $$status
+	( $(CHECK_FLOORPLAN) RUN_LOG_NAME_STEM=check_floorplan CHECK_ODB=$(FLOW_RESULTS)/3_place.odb \
+	    CHECK_FLOORPLAN_ODB=$(FLOW_RESULTS)/2_floorplan.odb CHECK_REPORT=$(FLOW_CHECKS)/floorplan.txt \
+	    > $(FLOW_CHECKS)/floorplan.log 2>&1; echo $$? > $(FLOW_CHECKS)/floorplan.rc ) & \
+	wait; \
+	status=0; for check in $(addprefix placed_,$(MODES)) floorplan; do \
+	  cat $(FLOW_CHECKS)/$$check.log; test "$$(cat $(FLOW_CHECKS)/$$check.rc)" = 0 || status=1; \
+	done; exit $$status
 
 flow-ci: place flow-checks
 
@@ -129,4 +134,4 @@ scan-shift:
 	  $(FLOW_BUILD)/reports/scan_chains.txt --build $(FLOW_BUILD)/scan_shift
 
 occ-pulse:
-	python3 $(PROJECT_ROOT)/scripts/occ_pulse.py --odb $(FINAL_ODB) --build $(FLOW_BUILD)/occ_pulse
+	python3 $(PROJECT_ROOT)/scripts/occ_pulse.py --odb $(FINAL_ODB) --build $(FLOW_BUILD)/occ_pulse --cpus $(FLOW_CPUS)
