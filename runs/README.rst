@@ -6,6 +6,7 @@ run                    commit     stage        WNS (SS)         TNS     hold    
 =====================  =========  ===========  ===============  ======  =======  ========  ===  ============
 synth_depth32          827903a    synthesis    .                .       .        .         .    17,509
 place_ci               af0250d    placement    +150.6 ps        0       -11.8    .         .    19,770
+ci_1cff205             1cff205    placement    +155.7 ps        0       -12.0    .         .    19,916
 =====================  =========  ===========  ===============  ======  =======  ========  ===  ============
 
 Slack at placement is with placement parasitics and ideal clocks, setup at SS (0.63 V, 100 C) in func mode with scan
@@ -13,4 +14,4 @@ flops, 5% derates and 3% setup uncertainty, hold at FF. Area is synthesized cell
 design area (cells, taps and macros) for the second. No run has reached the clock tree or routing, so there is no
 overflow or DRC figure yet.
 
-Records: synth_depth32.rst, place_ci.rst.
+Records: synth_depth32.rst, place_ci.rst, ci_1cff205.rst, cts_tree.rst.

@@ -53,11 +53,12 @@ The test command, which CI runs through `.ci/run`, is
 
     make ci
 
-It runs `signoff run signoff/handaxe_pce.toml --only lock,design,bench,mutants`, the unit benches and the OCC pulse
-bench beside the flow through global placement (synthesis, floorplan with scan flops, placement with stitched chains),
-then the placed checks in every mode (unconstrained endpoints, unmatched constraints, illegal macros, unconnected
-supplies), the floorplan and scan check, `signoff run --early` on the placed database, and the same own checks on
-deliberately damaged copies, each of which must fail. It takes about an hour on 15 cores, 13 minutes of it in synthesis.
+It runs `signoff run signoff/handaxe_pce.toml --only lock,design,bench,coverage,mutants`, the unit benches, the
+four-state Icarus run and the OCC pulse bench beside the flow through global placement (synthesis, floorplan with scan
+flops, placement with stitched chains), then the placed checks in every mode (unconstrained endpoints, unmatched
+constraints, illegal macros, unconnected supplies), the floorplan and scan check, `signoff run --early` on the placed
+database, and the same own checks on deliberately damaged copies, each of which must fail. On a clean clone of commit
+1cff205 it took 21 min 30 s on 7 cores (runs/ci_1cff205.rst).
 
 Other targets: `make model` (both Murphi models, about 70 s; `make -C model unfixed` shows the counterexamples on the
 old rules), `make cases` (regenerates tests/cases from the reference model), `make bench`, `make mutants`, `make
