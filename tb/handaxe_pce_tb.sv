@@ -1498,9 +1498,11 @@ module handaxe_pce_tb;
         @(posedge core_clk);
         #(DRIVE_DELAY);
         pulses = (edge_index < 4) ? 0 : (edge_index == 4) ? 1 : 2;
-        if (check_core && core_port_word() != core_expected[pulses]) begin
-          fail($sformatf("%s: core ports after core_clk edge %0d of the capture %s, expected %s", what, edge_index,
-                         core_port_text(core_port_word()), core_port_text(core_expected[pulses])));
+        // Before the first pulse the ports hold what they showed, which after a shift through chains is unknown
+        if (check_core && core_port_word() != ((pulses == 0 && !check_before) ? core_idle : core_expected[pulses]))
+        begin
+          fail($sformatf("%s: core ports %s after core_clk edge %0d of the capture, expected %s", what,
+                         core_port_text(core_port_word()), edge_index, core_port_text(core_expected[pulses])));
         end
       end
       begin
@@ -1513,9 +1515,9 @@ module handaxe_pce_tb;
           if (edge_index == 5) begin
             after_pulses = mc_port_word();
           end
-          if (check_mc && mc_port_word() != mc_expected[pulses]) begin
-            fail($sformatf("%s: pim_flush_req, pim_cmd_valid after mc_clk edge %0d of the capture %b, expected %b",
-                           what, edge_index, mc_port_word(), mc_expected[pulses]));
+          if (check_mc && mc_port_word() != ((pulses == 0 && !check_before) ? mc_idle : mc_expected[pulses])) begin
+            fail($sformatf("%s: pim_flush_req, pim_cmd_valid %b after mc_clk edge %0d of the capture, expected %b",
+                           what, mc_port_word(), edge_index, mc_expected[pulses]));
           end
           if (mc_pulses_only && ((edge_index < 4 && mc_port_word() != mc_idle)
                                  || (edge_index > 5 && mc_port_word() != after_pulses))) begin
@@ -1705,9 +1707,12 @@ module handaxe_pce_tb;
   task automatic test_registers();
     logic [31:0] data;
     logic [31:0] pattern;
+    logic [38:0] page;
+    int misses;
     int bank;
     @(posedge cfg_clk);
     firmware.wait_mc_ready();
+    firmware.commit_strobe = 4'h0;
 
     // Reset values
     foreach (register_offset[index]) begin
@@ -1722,6 +1727,28 @@ module handaxe_pce_tb;
     // Address bits 1:0 are ignored
     for (int low = 1; low < 4; low++) begin
       firmware.expect_register(8'(ID + low), 32'h50434501, 32'hFFFFFFFF, "ID at an unaligned address");
+    end
+
+    // Every strobe value on each RW register, starting from its reset value. Each write inverts every bit, so a
+    // lane taken or left wrongly shows in the read-back.
+    foreach (register_offset[index]) begin
+      logic [7:0] address;
+      logic [31:0] held;
+      logic [31:0] lanes;
+      if (register_writable[index] == 0) begin
+        continue;
+      end
+      address = 8'(register_offset[index]);
+      held = register_reset[index];
+      for (int strobe = 0; strobe < 16; strobe++) begin
+        pattern = ~held;
+        lanes = firmware.strobe_mask(4'(strobe));
+        firmware.write(address, pattern, strobe % 3, 0, 4'(strobe));
+        held = ((held & ~lanes) | (pattern & lanes)) & register_writable[index];
+        firmware.expect_register(address, held, 32'hFFFFFFFF,
+                                 $sformatf("%h written with strobe %b", pattern, 4'(strobe)));
+      end
+      firmware.write(address, register_reset[index]);
     end
 
     // Descriptors wait while CONTROL.enable is clear
@@ -1764,6 +1791,16 @@ module handaxe_pce_tb;
     firmware.expect_register(CONTROL, 32'h0, 32'h1, "CONTROL after writes elsewhere");
     firmware.expect_register(TIMING0, 32'h180D1A0D, 32'hFFFFFFFF, "TIMING0 after writes elsewhere");
 
+    // WO registers act whatever their strobes. tRCD goes up to 32 through lane 0 alone and is applied with no
+    // strobe set. Region 0 expands only after the change has settled, so it fails the timer check if the apply
+    // is lost.
+    firmware.write(TIMING0, 32'hFFFF_FF20, 0, 0, 4'b0001);
+    firmware.expect_register(TIMING0, 32'h180D_1A20, 32'hFFFFFFFF, "TIMING0 written in lane 0");
+    firmware.write(TIMING_APPLY, 32'h0, 0, 0, 4'b0000);
+    while ($realtime <= timer_settle) begin
+      @(posedge cfg_clk);
+    end
+
     // Enable: the waiting descriptor is taken; a held region shows in STATUS
     host.birsp_hold = 1;
     enable();
@@ -1792,6 +1829,17 @@ module handaxe_pce_tb;
     host.birsp_hold = 0;
     wait_completed(0);
 
+    // Timers back to their reset values through lane 0, applied with lane 2 alone
+    firmware.write(TIMING0, 32'h0000_000D, 1, 0, 4'b0001);
+    firmware.write(TIMING_APPLY, 32'h0, 2, 0, 4'b0100);
+    firmware.wait_mc_ready();
+    firmware.expect_register(TIMING0, 32'h180D1A0D, 32'hFFFFFFFF, "TIMING0 restored in lane 0");
+
+    // XLAT_FLUSH with no strobe set, so region 1 misses again on the page that region 0 filled
+    page = descriptors[1].base[45:7];
+    misses = firmware.misses_by_page.exists(page) ? firmware.misses_by_page[page] : 0;
+    firmware.write(XLAT_FLUSH, 32'h0, 0, 0, 4'b0000);
+
     // Disable again: nothing more is taken
     firmware.write(CONTROL, 32'h0);
     core_wait(10);
@@ -1802,6 +1850,10 @@ module handaxe_pce_tb;
     end
     enable();
     wait_completed(1);
+    if (!firmware.misses_by_page.exists(page) || firmware.misses_by_page[page] != misses + 1) begin
+      fail($sformatf("page %h missed %0d times after XLAT_FLUSH with no strobe set, expected %0d", page,
+                     firmware.misses_by_page.exists(page) ? firmware.misses_by_page[page] : 0, misses + 1));
+    end
 
     // The BIRsp of a region sent twice: the second finds the region no longer waiting for it
     bank = bank_sequences_bank(2);

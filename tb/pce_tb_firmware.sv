@@ -42,6 +42,7 @@ module pce_tb_firmware (
   bit service_idle = 1;
   int random_delays = 0;
   int refills = 0;
+  logic [3:0] commit_strobe = 4'hF;
   int misses_by_page[logic [38:0]];
   realtime last_response_time = 0.0;
 
@@ -71,17 +72,29 @@ module pce_tb_firmware (
     return int'($urandom % (random_delays + 1));
   endfunction
 
+  function automatic logic [31:0] strobe_mask(logic [3:0] strobe);
+    return {{8{strobe[3]}}, {8{strobe[2]}}, {8{strobe[1]}}, {8{strobe[0]}}};
+  endfunction
+
   // What the hardware sees after a write's response
-  function automatic void written(logic [7:0] address, logic [31:0] data);
+  function automatic void written(logic [7:0] address, logic [31:0] data, logic [3:0] strobe);
+    logic [31:0] lanes;
+    lanes = strobe_mask(strobe);
     case ({address[7:2], 2'b00})
       CONTROL: begin
-        if (enable_set && !data[0]) begin
-          enable_cleared_time = $realtime + 8.0 * core_period;
+        if (strobe[0]) begin
+          if (enable_set && !data[0]) begin
+            enable_cleared_time = $realtime + 8.0 * core_period;
+          end
+          enable_set = data[0];
         end
-        enable_set = data[0];
       end
-      TIMING0: timing0_register = data;
-      TIMING1: timing1_register = {24'h0, data[7:0]};
+      TIMING0: timing0_register = int'((timing0_register & ~lanes) | (data & lanes));
+      TIMING1: begin
+        if (strobe[0]) begin
+          timing1_register = {24'h0, data[7:0]};
+        end
+      end
       TIMING_APPLY: timers_sent();
       XLAT_FLUSH: cache_flush_answered();
       default: ;
@@ -91,7 +104,7 @@ module pce_tb_firmware (
   // order 0: address and data together, 1: address first, 2: data first. Every input of the block
   // changes DRIVE_DELAY after the edge that decided it.
   task automatic write(input logic [7:0] address, input logic [31:0] data, input int order = 0,
-                       input int response_delay = 0);
+                       input int response_delay = 0, input logic [3:0] strobe = 4'hF);
     int waited;
     bit address_done;
     bit data_done;
@@ -105,7 +118,7 @@ module pce_tb_firmware (
     #(DRIVE_DELAY);
     s_axil_awaddr = address;
     s_axil_wdata = data;
-    s_axil_wstrb = 4'hF;
+    s_axil_wstrb = strobe;
     s_axil_awvalid = (order != 2);
     s_axil_wvalid = (order != 1);
     address_done = 0;
@@ -155,9 +168,9 @@ module pce_tb_firmware (
       end
     end while (!response_taken);
     last_response_time = $realtime;
-    written(address, data);
+    written(address, data, strobe);
     if (verbose) begin
-      say($sformatf("AXI write %h = %h", address, data));
+      say($sformatf("AXI write %h = %h, strobe %b", address, data, strobe));
     end
     #(DRIVE_DELAY);
     s_axil_bready = 1'b0;
@@ -279,7 +292,7 @@ module pce_tb_firmware (
           refill = 32'h8000_0000;
         end
         write(REFILL, refill, int'($urandom % 3));
-        write(REFILL_COMMIT, 32'h1);
+        write(REFILL_COMMIT, 32'h1, 0, 0, commit_strobe);
         refills++;
         if (core_reset_time < poll_time) begin
           cache_refilled(page, refill[31]);
