@@ -23,7 +23,7 @@ CHECK_FLOORPLAN = $(ORFS) run RUN_SCRIPT=$(PROJECT_ROOT)/scripts/check_floorplan
   CHECK_SDC=$(PROJECT_ROOT)/constraints/handaxe_pce_flow.sdc SCAN_REPORT=$(FLOW_BUILD)/reports/scan_chains.txt
 MODES = flow func shift capture
 
-.PHONY: synth floorplan place cts route gds flow-ci flow-checks flow-checks-fail flow-picture flow-clean
+.PHONY: synth floorplan place cts route gds routed-picture flow-ci flow-checks flow-checks-fail flow-picture flow-clean
 
 synth:
 	$(ORFS) synth
@@ -96,6 +96,12 @@ flow-picture:
 	ODB_FILE=$(FLOW_RESULTS)/3_place.odb DEF_FILE=$(FLOW_BUILD)/handaxe_pce_placed.def \
 	  openroad -no_splash -exit $(FLOW_HOME)/scripts/write_def.tcl
 	PICTURE_DEF=$(FLOW_BUILD)/handaxe_pce_placed.def PICTURE_PNG=$(FLOW_BUILD)/handaxe_pce_placed.png \
+	  klayout -zz -r $(PROJECT_ROOT)/scripts/floorplan_picture.py
+
+routed-picture:
+	ODB_FILE=$(FINAL_ODB) DEF_FILE=$(FLOW_BUILD)/handaxe_pce_routed.def \
+	  openroad -no_splash -exit $(FLOW_HOME)/scripts/write_def.tcl
+	PICTURE_DEF=$(FLOW_BUILD)/handaxe_pce_routed.def PICTURE_PNG=$(FLOW_BUILD)/handaxe_pce_routed.png \
 	  klayout -zz -r $(PROJECT_ROOT)/scripts/floorplan_picture.py
 
 flow-clean:

@@ -15,17 +15,18 @@ Targets against measured results
 
 | target | specification | measured | run |
 |---|---|---|---|
-| read checks per 1000 core_clk cycles | 1000 | 1000 | bench `test=workload`, commit af0250d |
-| commands per 1000 mc_clk cycles | 1000 | 1000 | bench `test=workload`, commit af0250d |
-| setup at SS, placed, ideal clocks | within about 5% of each period | core_clk +150.6 ps, mc_clk +180.7 ps, cfg_clk +568.0 ps | runs/place_ci.rst |
+| read checks per 1000 core_clk cycles | 1000 | 1000 | bench `test=workload`, CI of commit 1cff205 |
+| commands per 1000 mc_clk cycles | 1000 | 1000 | bench `test=workload`, CI of commit 1cff205 |
+| setup at SS, placed, ideal clocks | within about 5% of each period | +155.7 ps worst (core_clk +150.6, mc_clk +180.7, cfg_clk +568.0 on af0250d) | runs/ci_1cff205.rst, runs/place_ci.rst |
 | hold at FF | met | -11.8 ps before the clock tree (SRAM inputs) | runs/place_ci.rst |
 | setup and hold in all modes, routed, SS and FF | met | not routed yet | open |
-| placed instances | about 50,000 | 77,658 (74,895 synthesized cells at TRACKER_DEPTH 24) | runs/place_ci.rst |
-| starting utilization | 52% | 52% (die 176.2 x 220.3 um) | runs/place_ci.rst |
+| placed instances | about 50,000 | 77,817 before the tree (75,046 synthesized cells at TRACKER_DEPTH 24) | runs/ci_1cff205.rst |
+| starting utilization | 52% | 52% (die 176.364 x 220.32 um) | runs/ci_1cff205.rst |
 | outline | 1.25 times as tall as wide | 1.25 | runs/place_ci.rst |
 | scan chains | domain-pure, at most 1,000 flops | 24 chains, at most 820 flops | runs/place_ci.rst |
-| mutants caught | 85% of 30, 70% of 20 in control | 97% (29 of 30), 95% (19 of 20); 90% and 75% on a clean clone of 24a3448 | `signoff run --only lock,design,bench,mutants` on the tree committed with the whole-cache and test-mode bench cases |
-| RTL coverage | 90% lines and branches | passed | `make mutants` on the working tree of commit 72cf522 |
+| mutants caught | 85% of 30, 70% of 20 in control | 97% (29 of 30), 95% (19 of 20) | CI of commit 1cff205 |
+| RTL coverage | 90% lines and branches | 99.7% lines, 99.6% branches | `signoff run --only lock,design,bench,coverage` on commit d48afdb |
+| CI | about 20 minutes | 21 min 30 s on 7 cores | runs/ci_1cff205.rst |
 | skew, insertion, SLVT share, IR drop, OCC pulses on the routed netlist | 80 ps, 350 ps, 25%, 3% | not measured | open |
 
 The figures rest on the kit's typical-only SRAM views, derated by 10%, so the SRAM paths are estimates.
