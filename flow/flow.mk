@@ -47,6 +47,7 @@ route: cts
 
 gds: route
 	$(ORFS) do-finish
+	$(ORFS) do-gds
 
 # Constraints, macros and supplies in every mode, then the floorplan and scan targets
 flow-checks:

@@ -65,4 +65,32 @@ Other targets: `make model` (both Murphi models, about 70 s; `make -C model unfi
 old rules), `make cases` (regenerates tests/cases from the reference model), `make bench`, `make mutants`, `make
 synth`, `make floorplan`, `make place`, `make lint`.
 
+Sign-off
+--------
+
+`make signoff` rebuilds the layout from a clean checkout to GDS (synthesis, floorplan, placement, clock tree, global
+and detailed route, fill), then runs `signoff run signoff/handaxe_pce.toml` and every own check on the result. No step
+stops the others, and the status of each is printed at the end. `NUM_CORES` and `FLOW_CPUS` set the flow's threads and
+cores. The own checks cover the targets that the command does not measure:
+
+| check | target | make target |
+|---|---|---|
+| scripts/scan_shift.py | a pattern through every chain of the final netlist, with its length and inversion | `scan-shift` |
+| scripts/clock_trace.tcl | no core_clk or mc_clk flop or SRAM clocked except through its controller | `clock-trace` |
+| scripts/clock_skew.tcl | insertion at most 350 ps at SS, skew at most 80 ps with the SRAM pins, cfg_clk within 20 ps of core_clk | `clock-skew` |
+| scripts/check_final.py | SLVT at most 25% of cells, utilization, reserved M7 tracks empty, no signal above M7 | `final-checks` |
+| scripts/occ_pulse.py | exactly two at-speed pulses per capture from each controller, each phase at least 45%, with SDF at SS and FF | `occ-pulse` |
+| scripts/xcheck.py | no control output unknown after reset, four-state, on the RTL and on the netlists | `xcheck`, `xcheck-final` |
+
+Each of them was seen to fail on a damaged input. The IR feed points in the sign-off configuration come from
+`scripts/feed_points.py` and follow the floorplan, so they are regenerated when the outline changes.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 112f6ee, the last change to rtl/. Synthesis of that RTL at TRACKER_DEPTH 24 gives 75,046
+cells and 18,243 um2 of cell area, macros included. With scan flops (1,363 um2 more) and macros the floorplan counts
+19,772 um2, and 52% starting utilization then gives a die of 176.364 x 220.32 um (1.25 times as tall as wide). After
+the freeze an RTL change needs a reason from a report, a review or a failing test.
+
 Open items are listed in signoff/pending.
