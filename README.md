@@ -88,9 +88,9 @@ Each of them was seen to fail on a damaged input. The IR feed points in the sign
 RTL freeze
 ----------
 
-The RTL is frozen at commit 112f6ee, the last change to rtl/. Synthesis of that RTL at TRACKER_DEPTH 24 gives 75,046
-cells and 18,243 um2 of cell area, macros included. With scan flops (1,363 um2 more) and macros the floorplan counts
-19,772 um2, and 52% starting utilization then gives a die of 176.364 x 220.32 um (1.25 times as tall as wide). After
-the freeze an RTL change needs a reason from a report, a review or a failing test.
+The RTL is frozen at commit 112f6ee, the last change to rtl/. Synthesis of that RTL with the flow of commit 22e0178
+at TRACKER_DEPTH 24 gives 74,558 cells and 18,223 um2 of cell area, macros included. With scan flops (1,362 um2 more)
+and macros the floorplan counts 19,752 um2, and 52% starting utilization then gives a die of 176.256 x 220.32 um (1.25
+times as tall as wide). After the freeze an RTL change needs a reason from a report, a review or a failing test.
 
 Open items are listed in signoff/pending.
