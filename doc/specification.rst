@@ -226,7 +226,9 @@ design, at a depth of 32, gave 79,746 cells with 19,841 flops and 17,509 um2 of 
 so we set the depth to 24, the accepted value nearest the planned size. At 24 synthesis gives 74,895 cells, with 18,691
 flops. Most of the excess over the plan is storage that the function needs: the issue unit's two-entry head buffers
 (3,776 flops) and per-bank DRAM timers, the sequencer's page FIFO and 32 expansion cursors, and the hold buffer with its
-two masks per read. The size target is therefore missed and stays open.
+two masks per read. After the clock tree, hold repair adds about 16,000 buffers, most of them on scan paths between
+chain neighbours on different branches of the tree and on the SRAM inputs, so the routed block has 97,989 placed
+instances. The size target is therefore missed and stays open.
 
 The macro models (our own, with the kit's pin names) behave as follows. The fakeram macros register the read data at
 the access edge and return the old word during a write, and a fakeregfile reads on its read clock with registered
