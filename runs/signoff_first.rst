@@ -4,7 +4,10 @@ First whole sign-off run
 ``signoff run signoff/handaxe_pce.toml`` on the routed database of runs/route_first.rst, in two parts side by side:
 every check but drc and lvs with ``--record`` (which wrote runs/signoff.csv), and drc and lvs. The configuration was
 that of commit 22e0178 with the pending list still from before routing, so every check that passed also failed on a
-stale pending row. The figures below are the checks' own.
+stale pending row. With the pending list of commit 6c09490 the same database was run again in two parts, every check
+but rtl, drc and lvs (SIGNOFF PARTIAL: 24 passed, open: ir, electrical) and drc with lvs (both pass). Together with the
+first part's rtl result, every check passes or is open on the pending list, which is SIGNOFF OPEN in substance; no
+single run gave that verdict. The figures below are the checks' own and agree between the runs.
 
 ==================  =======================================================================================
 check               result
