@@ -22,7 +22,7 @@ exceptions          pass
 routing             pass, 0 router violations, 620,231 um of wire, 1,014,510 vias
 drc                 pass, 0 violations; 33,298 markers in 14 rules that stock blocks break too, on 83 of 414 windows
 lvs                 pass (pins traced through the GDS's metal; asap7 has no device deck)
-antenna             pass
+antenna             not applicable: the kit has no antenna rules
 placement, macros   pass; utilization 57.1%, 93,123 cells
 grid                pass
 power               pass; 74.6 mW on the workload, 54.1 mW of it in the nine SRAMs at 2.5 mW each
