@@ -35,20 +35,23 @@ units:
 	BUILD=build/units/tracker tests/units/tracker/run.sh
 	for unit in cfg desc_queue sequencer xlat; do BUILD=build/units/$$unit tests/units/run $$unit || exit 1; done
 
-# Sign-off from a clean checkout: the flow to GDS, the sign-off command and every own check on the result. No step
-# stops the others, and each one's status is reported at the end.
+# Sign-off from a clean checkout: the flow to GDS, then the sign-off command and every own check on the result, side
+# by side. No step stops the others, and each one's status is reported at the end.
 # NUM_CORES and FLOW_CPUS pass on to the flow.
-SIGNOFF_STEPS := gds signoff-run scan-shift clock-trace clock-skew final-checks occ-pulse xcheck xcheck-final
+SIGNOFF_CHECKS := signoff-run scan-shift clock-trace clock-skew final-checks occ-pulse xcheck xcheck-final routed-picture
+SIGNOFF_STEPS := gds $(SIGNOFF_CHECKS)
 
 signoff:
 	rm -rf build/signoff-steps
 	mkdir -p build/signoff-steps
-	@for step in $(SIGNOFF_STEPS); do \
-	  echo "== $$step"; \
-	  $(MAKE) --no-print-directory $$step > build/signoff-steps/$$step.log 2>&1; \
-	  echo $$? > build/signoff-steps/$$step.rc; tail -4 build/signoff-steps/$$step.log; \
-	done
+	@echo "== gds"; $(MAKE) --no-print-directory gds > build/signoff-steps/gds.log 2>&1; \
+	  echo $$? > build/signoff-steps/gds.rc; tail -4 build/signoff-steps/gds.log
+	@for step in $(SIGNOFF_CHECKS); do \
+	  ( $(MAKE) --no-print-directory $$step > build/signoff-steps/$$step.log 2>&1; \
+	    echo $$? > build/signoff-steps/$$step.rc ) & \
+	done; wait
 	@passed=0; failed=0; for step in $(SIGNOFF_STEPS); do \
+	  echo "== $$step"; tail -4 build/signoff-steps/$$step.log; \
 	  if [ "$$(cat build/signoff-steps/$$step.rc)" = 0 ]; then passed=$$((passed + 1)); \
 	  else failed=$$((failed + 1)); echo "failed: $$step (build/signoff-steps/$$step.log)"; fi; \
 	done; echo "signoff steps: $$passed passed, $$failed failed"; test $$failed -eq 0

@@ -73,6 +73,8 @@ export SCAN_CHAINS = 24
 export SCAN_CHAIN_LIMIT = 1000
 export SCAN_REPORT = $(WORK_HOME)/reports/scan_chains.txt
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/detail_place_post.tcl
+# Routed wires slowed the edges at 69 pins by up to 9% past the limit that global routing had just met.
+export SLEW_MARGIN = 20
 
 # Clock tree and later stages
 export HOLD_SLACK_MARGIN = 10
@@ -88,3 +90,6 @@ export SRAM_CLOCK_TAP_LEVELS = 3
 export SRAM_CLOCK_BUFFER = BUFx12_ASAP7_75t_SL
 # cfg_clk's registers sat about 210 ps ahead of core_clk's after the first tree; about 21 ps a buffer at SS (DR-10)
 export CFG_CLOCK_DELAY_BUFFERS = 10
+
+# Routing
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/global_route_pre.tcl

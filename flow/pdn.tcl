@@ -32,8 +32,14 @@ add_pdn_connect -grid core -layers {M5 M6}
 add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.08 0.08}
 
 # SRAMs: M5 straps across their M4 supply rails
-define_pdn_grid -name sram -macro -cells {fakeram7_64x256 fakeram_256x128 fakeregfile_128x64 fakeram7_256x34} \
+define_pdn_grid -name sram -macro -cells {fakeram7_64x256 fakeram_256x128 fakeram7_256x34} \
   -voltage_domains CORE -halo {1.0 1.0 1.0 1.0}
 add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 1.35
 add_pdn_connect -grid sram -layers {M4 M5}
 add_pdn_connect -grid sram -layers {M5 M6}
+
+# Register files: M5 covered, since each carries two clocks' current in a third of an SRAM's area
+define_pdn_grid -name regfile -macro -cells {fakeregfile_128x64} -voltage_domains CORE -halo {1.0 1.0 1.0 1.0}
+add_pdn_stripe -grid regfile -layer M5 -width 0.6 -spacing 0.072 -pitch 1.35 -offset 0.675
+add_pdn_connect -grid regfile -layers {M4 M5}
+add_pdn_connect -grid regfile -layers {M5 M6}

@@ -4,28 +4,40 @@
 import json
 import sys
 
-# The top's M8 straps: VDD every 40 um from y = 20 um, VSS halfway between
-STRAP_PITCH = 40.0
-FIRST_VDD = 20.0
-WIRE = 3
+# The top's M8 grid: a VDD and a VSS strap, each 1.6 um wide and 0.8 um apart, every 40 um from 10 um above the
+# block's south edge. Each strap feeds every wire of the M7 groups of its net that it crosses, through the whole width.
+PAIR_PITCH = 40.0
+FIRST_PAIR = 10.0
+STRAP_WIDTH = 1.6
+STRAP_GAP = 0.8
+STEP = 0.4
+
+
+def rows(height):
+    centre = FIRST_PAIR
+    while centre < height:
+        yield centre
+        centre += PAIR_PITCH
 
 
 def main():
     floorplan = json.load(open(sys.argv[1]))
     pitch = 3 * floorplan["m7"]["pitch"]
     height = floorplan["die"][3]
+    offset = (STRAP_WIDTH + STRAP_GAP) / 2
+    steps = int(round(STRAP_WIDTH / STEP))
     print("[power]")
-    for net, first in (("VDD", FIRST_VDD), ("VSS", FIRST_VDD + STRAP_PITCH / 2)):
-        rows = []
-        y = first
-        while y <= height - STRAP_PITCH / 2:
-            rows.append(y)
-            y += STRAP_PITCH
-        points = [f'["M7", {group["x"] + WIRE * pitch:.3f}, {row:.1f}]'
-                  for group in floorplan["m7"]["groups"] if group["net"] == net for row in rows]
+    for net, side in (("VDD", -1), ("VSS", 1)):
         print(f"sources.{net} = [")
-        for index in range(0, len(points), 5):
-            print("  " + ", ".join(points[index:index + 5]) + ",")
+        for group in floorplan["m7"]["groups"]:
+            if group["net"] != net:
+                continue
+            for centre in rows(height):
+                strap = centre + side * offset
+                for index in range(steps + 1):
+                    y = strap - STRAP_WIDTH / 2 + index * STEP
+                    points = [f'["M7", {group["x"] + wire * pitch:.3f}, {y:.3f}]' for wire in range(group["wires"])]
+                    print("  " + ", ".join(points) + ",")
         print("]")
 
 
