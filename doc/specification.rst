@@ -213,9 +213,16 @@ Power grid
 
 The grid has M1 and M2 rails, an M5 and M6 mesh at a 5.4 um pitch, M5 straps over the SRAMs' M4 supply rails, and
 the supply pins as groups of eight minimum-width M7 wires on the block's own tracks, VDD and VSS groups alternating
-every 10 um (DR-8). Static IR is computed with the grid fed only where the top's M8 straps would cross the M7 groups.
-We assume VDD straps every 40 um from y = 20 um and VSS straps halfway between them, which gives 45 VDD and 40 VSS
-feed points.
+every 10 um (DR-8). The four bank-queue register files on the east edge draw about 4.7 mW each, two clocks' worth, in
+a third of an SRAM's area. Their column therefore gets a VSS group beside the VDD group that already crosses it, and
+their M5 is covered with 0.6 um straps at a 1.35 um pitch.
+
+Static IR is computed with the grid fed only where the top's M8 straps cross the M7 groups. The top is expected to
+run a VDD and a VSS strap, each 1.6 um wide and 0.8 um apart, every 40 um, with the first pair 10 um above the block's
+south edge. Each strap then feeds every wire of the groups of its net through its whole width, and sign-off is given
+feed points 0.4 um apart along each of those wires (scripts/feed_points.py). Fed at one point on one wire of each
+group, the same grid read 8.5% on VDD and 11.1% on VSS in a trial on the placed database, against 2.5% and 2.2% with
+the strap feed, the register-file grid and the extra VSS group.
 
 Sizing
 ------

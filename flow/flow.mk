@@ -142,3 +142,31 @@ scan-shift:
 
 occ-pulse:
 	python3 $(PROJECT_ROOT)/scripts/occ_pulse.py --odb $(FINAL_ODB) --build $(FLOW_BUILD)/occ_pulse --cpus $(FLOW_CPUS)
+
+# Hand-off views of the routed block
+# The extraction rules have one RC corner, so the one SPEF serves both timing models.
+HANDOFF = $(FLOW_BUILD)/handoff
+HANDOFF_SDC = $(FLOW_BUILD)/handoff_sdc
+FINAL_GDS = $(FLOW_RESULTS)/6_final.gds
+FINAL_NETLIST = $(FLOW_RESULTS)/6_final.v
+HANDOFF_CONSTRAINTS = $(foreach name,func shift capture common,$(PROJECT_ROOT)/constraints/handaxe_pce_$(name).sdc)
+
+.PHONY: handoff
+
+handoff: $(FINAL_ODB) $(FINAL_SPEF) $(FINAL_GDS) $(FINAL_NETLIST)
+	rm -rf $(HANDOFF) $(HANDOFF_SDC)
+	mkdir -p $(HANDOFF)/constraints $(HANDOFF_SDC)/constraints
+	cp $(FINAL_GDS) $(HANDOFF)/handaxe_pce.gds
+	cp $(FINAL_NETLIST) $(HANDOFF)/handaxe_pce.v
+	cp $(FINAL_SPEF) $(HANDOFF)/handaxe_pce.spef
+	cp $(HANDOFF_CONSTRAINTS) $(HANDOFF)/constraints
+	$(CHECK_ROUTED) RUN_SCRIPT=$(PROJECT_ROOT)/scripts/handoff.tcl RUN_LOG_NAME_STEM=handoff \
+	  HANDOFF_ODB=$(FINAL_ODB) HANDOFF_DIR=$(HANDOFF)
+	for file in func common; do \
+	  sed '/^set_driving_cell/d' $(PROJECT_ROOT)/constraints/handaxe_pce_$$file.sdc > $(HANDOFF_SDC)/constraints/handaxe_pce_$$file.sdc; \
+	done
+	for corner in slow fast; do \
+	  $(CHECK_ROUTED) RUN_SCRIPT=$(PROJECT_ROOT)/scripts/handoff_model.tcl RUN_LOG_NAME_STEM=handoff_$$corner \
+	    HANDOFF_CORNER=$$corner HANDOFF_ODB=$(FINAL_ODB) HANDOFF_SPEF=$(FINAL_SPEF) HANDOFF_SDC=$(HANDOFF_SDC) \
+	    HANDOFF_DIR=$(HANDOFF) || exit 1; \
+	done
