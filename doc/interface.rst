@@ -100,6 +100,12 @@ scan_out           out  24     scan_clk  chain outputs
 
 The AXI4-Lite budget is 1,220 ps in and out. In functional mode test_mode and scan_en are held low.
 
+The tester must keep a few rules, because scan_en reaches each clock controller through a synchronizer on its PLL
+clock and the controller's mux may switch only while its gate is closed. test_mode changes only while scan_en,
+scan_clk and cfg_clk are low. scan_en changes only while scan_clk is low, and rises no sooner than eight cycles of
+the slower PLL clock after test_mode rises. Each capture, from the fall of scan_en to its next rise, lasts at least
+12.5 ns, so that both controllers have issued their pulse pairs.
+
 Descriptor
 ----------
 
@@ -276,6 +282,7 @@ The memory controller must keep these rules, which the block relies on:
    cycle after the one in which the command was sent.
 4. While pim_flush_req is high it discards or finishes every PIM command that it holds, precharges every bank, and
    then raises pim_flush_ack. It holds pim_flush_ack until pim_flush_req falls and sends no credit in between.
+   The block ignores pim_flush_ack while pim_flush_req is low.
 
 CXL controller rules
 --------------------
