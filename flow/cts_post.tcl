@@ -79,6 +79,14 @@ foreach entry $::sram_clock_pins {
 detailed_placement
 global_connect
 
+# Controllers movable again
+# Repair resizes their flops too, and a fixed cell that grows overlaps its neighbour (DPL-0033 at global route).
+foreach inst [$block getInsts] {
+  if { [string match u_core_occ.* [$inst getName]] || [string match u_mc_occ.* [$inst getName]] } {
+    $inst setPlacementStatus PLACED
+  }
+}
+
 # Port budgets follow the tree
 set ::clock_tree_built 1
 read_sdc $::env(HANDAXE_FLOW_SDC)
