@@ -1919,6 +1919,24 @@ module handaxe_pce_tb;
           memory.execute_percent = rate;
         end
       end
+
+      // Stray acknowledges under traffic
+      begin
+        longint commands_before;
+        int length;
+        length = 1;
+        while (commands_seen == 0) begin
+          @(posedge mc_clk);
+        end
+        while (stream_on) begin
+          commands_before = commands_seen;
+          mc_wait(700);
+          if (stream_on && commands_seen > commands_before) begin
+            memory.stray_ack_cycles = length;
+            length = length % 4 + 1;
+          end
+        end
+      end
     join_none
     foreach (descriptors[index]) begin
       stream_targets.push_back(index);

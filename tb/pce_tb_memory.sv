@@ -49,6 +49,8 @@ module pce_tb_memory (
   // raises the request again at once
   int ack_hold_max = 0;
   logic [31:0] pre_hold = '0;
+  // Stray acknowledge cycles, never in runs with an mc reset
+  int stray_ack_cycles = 0;
 
   class pending_read_c;
     read_c read;
@@ -201,6 +203,9 @@ module pce_tb_memory (
           flushing = 0;
           flush_finished();
         end
+      end else if (stray_ack_cycles > 0 && !pim_flush_req) begin
+        pim_flush_ack_next = 1'b1;
+        stray_ack_cycles--;
       end else if (pim_flush_ack) begin
         pim_flush_ack_next = 1'b0;
       end
