@@ -297,16 +297,21 @@ def check_reserved(block, dbu):
                     break
         wire = net.getWire()
         if wire:
-            shapes = odb.dbWireShapeItr()
-            shapes.begin(wire)
-            shape = odb.dbShape()
-            while shapes.next(shape):
-                if shape.isVia():
-                    continue
-                layer = shape.getTechLayer()
-                if layer and layer.getName() == "M7" and crossing(shape.xMin(), shape.xMax()):
-                    fail(f"net {net.getName()} is routed on a reserved M7 track at {um(shape.xMin(), dbu)} um")
-                    break
+            paths = odb.dbWirePathItr()
+            paths.begin(wire)
+            path = odb.dbWirePath()
+            path_shape = odb.dbWirePathShape()
+            reported = False
+            while not reported and paths.getNextPath(path):
+                while paths.getNextShape(path_shape):
+                    shape = path_shape.shape
+                    if shape.isVia():
+                        continue
+                    layer = shape.getTechLayer()
+                    if layer and layer.getName() == "M7" and crossing(shape.xMin(), shape.xMax()):
+                        fail(f"net {net.getName()} is routed on a reserved M7 track at {um(shape.xMin(), dbu)} um")
+                        reported = True
+                        break
     for bterm in block.getBTerms():
         for bpin in bterm.getBPins():
             for box in bpin.getBoxes():
