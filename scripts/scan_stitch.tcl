@@ -137,10 +137,34 @@ dict for {clock members} $flops {
       dict set followed $inst $follower
     }
   }
+
+  # Synchronizer stages by name as well: a synchronous reset puts a gate between two stages, which the net walk stops at
+  set stages {}
+  foreach inst $order {
+    if { [regexp {^(.*\.stage_q\\\[)([0-9]+)(\\\])} [$inst getName] - head index tail] } {
+      dict set stages "$head$index$tail" $inst
+    }
+  }
+  dict for {key inst} $stages {
+    regexp {^(.*\\\[)([0-9]+)(\\\])$} $key - head index tail
+    set next "$head[expr { $index + 1 }]$tail"
+    if { [dict exists $stages $next] && ![dict exists $followed $inst] } {
+      dict set followed $inst [dict get $stages $next]
+    }
+  }
+  # Each run of stages goes in whole behind its first stage
+  set followers [dict values $followed]
   dict for {first follower} $followed {
-    set order [lsearch -all -inline -not -exact $order $follower]
-    set at [lsearch -exact $order $first]
-    set order [linsert $order [expr { $at + 1 }] $follower]
+    if { $first in $followers } {
+      continue
+    }
+    set previous $first
+    while { $follower ne "" } {
+      set order [lsearch -all -inline -not -exact $order $follower]
+      set order [linsert $order [expr { [lsearch -exact $order $previous] + 1 }] $follower]
+      set previous $follower
+      set follower [expr { [dict exists $followed $follower] ? [dict get $followed $follower] : "" }]
+    }
   }
 
   set pieces [dict get $shares $clock]
