@@ -6,8 +6,9 @@ offload descriptors from the CXL controller, translates their pages to bank and 
 commands for 32 banks and issues one command per 800 MHz mc_clk cycle to the memory controller. Every host read passes
 through the block and is checked against the regions in flight in one 900 MHz core_clk cycle. The block is one flat
 level, `handaxe_pce`, in ASAP7 with nine SRAM macros, three functional clocks plus scan and three timing modes (func,
-shift, capture). It is not signed off. The design is routed to GDS, and the first whole sign-off run leaves slew,
-static IR drop and the netlist-to-RTL proof open, with the clock-tree targets of the own checks (runs/signoff_first.rst).
+shift, capture). It is not signed off. `make signoff` ran from a clean checkout of commit ff18529 to GDS and sign-off
+(runs/signoff_clean.rst): 23 checks pass, and hold at FF on 38 input paths, crossings, static IR, the netlist-to-RTL
+proof and the clock-tree targets stay open (signoff/pending).
 
 ![routed layout](runs/routed.png)
 
@@ -19,16 +20,16 @@ Targets against measured results
 | read checks per 1000 core_clk cycles | 1000 | 1000 | bench `test=workload`, CI of commit 1cff205 |
 | commands per 1000 mc_clk cycles | 1000 | 1000 | bench `test=workload`, CI of commit 1cff205 |
 | setup at SS, placed, ideal clocks | within about 5% of each period | +155.7 ps worst | runs/ci_1cff205.rst |
-| setup, routed, every mode at SS, TT, FF | met | +63.1 ps worst (func and capture at SS) | runs/signoff_first.rst |
-| hold, routed, every mode at SS, TT, FF | met | +0.3 ps worst (func at FF) | runs/signoff_first.rst |
-| slew, capacitance, fanout | Liberty's and the SDC's | 17 pins at SS, 52 at FF over 0.32 ns slew | runs/signoff_first.rst (open) |
-| static IR drop | 3% per rail | 12.3% VSS, 9.1% VDD | runs/signoff_first.rst (open) |
-| DRC, LVS, routing | clean | 0 violations, LVS pass, 0 router markers | runs/signoff_first.rst |
-| clock insertion at SS | at most 350 ps | core_clk 448, mc_clk 392, cfg_clk 427 ps | runs/signoff_first.rst (open) |
-| clock skew with SRAM pins | at most 80 ps | core_clk 90.2, mc_clk 68.8, cfg_clk 15.5 ps | runs/signoff_first.rst (open) |
-| cfg_clk against core_clk at the registers between them | within 20 ps | up to 60.9 ps, mean -18.3 ps | runs/signoff_first.rst (open) |
+| setup, routed, every mode at SS, TT, FF | met | +75.9 ps worst | runs/signoff_clean.rst |
+| hold, routed, every mode at SS, TT, FF | met | -9.2 ps at FF, 38 desc_data input paths | runs/signoff_clean.rst (open) |
+| slew, capacitance, fanout | Liberty's and the SDC's | no pin over its limit | runs/signoff_clean.rst |
+| static IR drop | 3% per rail | 3.88% VDD, 3.60% VSS | runs/signoff_clean.rst, runs/ir_feed.rst (open) |
+| DRC, LVS, routing | clean | pass | runs/signoff_clean.rst |
+| clock insertion at SS | at most 350 ps | core_clk 444.1, mc_clk 382.8, cfg_clk 416.7 ps | runs/signoff_clean.rst (open) |
+| clock skew with SRAM pins | at most 80 ps | core_clk 92.7, mc_clk 80.9 ps | runs/signoff_clean.rst (open) |
+| cfg_clk against core_clk at the registers between them | within 20 ps | up to 45.8 ps, mean -9.5 ps | runs/signoff_clean.rst (open) |
 | OCC pulses, routed, SDF at SS and FF | two a capture, phases at least 45% | 10 of 10 captures, narrowest low 515 ps (core) | runs/signoff_first.rst |
-| SLVT share | at most 25% of cells | 10.5% | runs/signoff_first.rst |
+| SLVT share | at most 25% of cells | 10.6% | runs/signoff_clean.rst |
 | scan shift through every chain | pattern out with length and inversion | 24 of 24 chains, at most 820 flops | runs/signoff_first.rst |
 | power on the workload | none given | 74.6 mW, 54.1 mW of it in the SRAMs | runs/signoff_first.rst |
 | placed instances | about 50,000 | 77,817 before the tree, 97,989 routed | runs/ci_1cff205.rst, runs/route_first.rst |
@@ -38,8 +39,7 @@ Targets against measured results
 | RTL coverage | 90% lines and branches | 99.7% lines, 99.6% branches | CI and runs/signoff_first.rst |
 | CI | about 20 minutes | 21 min 30 s on 7 cores | runs/ci_1cff205.rst |
 
-The routed figures come from the placed database of commit af0250d taken through the flow of commit 4e64822; the RTL
-has changed since only in text that gives the same hardware, and synthesis now keeps the RTL's register names.
+The routed figures come from the clean-checkout run of commit ff18529 unless another run is named.
 
 The figures rest on the kit's typical-only SRAM views, derated by 10%, so the SRAM paths are estimates.
 
