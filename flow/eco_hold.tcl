@@ -107,8 +107,17 @@ if { [llength $changed] } {
   global_route -end_incremental -allow_congestion -congestion_report_file $::env(REPORTS_DIR)/congestion_eco_hold.rpt
   # The router routes every net that has a guide, over the wires already there: with all guides kept it started the
   # whole block again (1.1 million violations and 37 GB at 30% of the first pass). Only touched nets keep theirs.
+  # Their guides are kept aside for a route that has to be run again.
+  set guides {}
   foreach net [$block getNets] {
     if { ![dict exists $touched [$net getName]] } {
+      set boxes {}
+      foreach guide [$net getGuides] {
+        set box [$guide getBox]
+        lappend boxes [list [$guide getLayer] [$guide getViaLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax] \
+          [$guide isCongested]]
+      }
+      dict set guides [$net getName] $boxes
       $net clearGuides
     }
   }
@@ -126,33 +135,60 @@ if { [llength $changed] } {
   }
   set route_arguments [list -output_drc $::env(REPORTS_DIR)/5_4_eco_hold_drc.rpt \
     -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1]
-  # The router can stop with DRT-1231 on a pin of a net that the ECO didn't touch. That net's wire is destroyed and
-  # the route run again.
+  # The router can stop with DRT-1231 on a pin whose access points the wires of untouched nets cover. Those nets
+  # lose their wires and get their guides back, and the route runs again.
   for { set attempt 1 } { 1 } { incr attempt } {
-    if { ![catch { detailed_route {*}$route_arguments } message] } {
+    utl::teeStringBegin
+    set failed [catch { detailed_route {*}$route_arguments } message]
+    set output [utl::teeStringEnd]
+    if { !$failed } {
       break
     }
-    if { ![string match *DRT-1231* $message] || $attempt == $::env(ECO_ROUTE_ATTEMPTS) } {
+    set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $output]
+    if { ![string match *DRT-1231* $message] || ![llength $pins] || $attempt == $::env(ECO_ROUTE_ATTEMPTS) } {
       error $message
     }
     set nets {}
-    foreach {match inst_name pin_name} [regexp -all -inline {([^\s/]+)/([^\s/.,]+)} $message] {
-      set inst [$block findInst $inst_name]
-      if { $inst ne "NULL" && [$inst findITerm $pin_name] ne "NULL" } {
-        lappend nets [[$inst findITerm $pin_name] getNet]
+    foreach {match pin_name} $pins {
+      set split [string last / $pin_name]
+      set inst [$block findInst [string range $pin_name 0 [expr { $split - 1 }]]]
+      if { $inst eq "NULL" } {
+        error "DRT-1231 names $pin_name, which is not in the block"
+      }
+      # Signal nets of every cell within ECO_ACCESS_HALO of the pin's cell
+      set halo [expr { round($::env(ECO_ACCESS_HALO) * [$block getDbUnitsPerMicron]) }]
+      set area [$inst getBBox]
+      set x_low [expr { [$area xMin] - $halo }]
+      set y_low [expr { [$area yMin] - $halo }]
+      set x_high [expr { [$area xMax] + $halo }]
+      set y_high [expr { [$area yMax] + $halo }]
+      foreach neighbour [$block getInsts] {
+        set box [$neighbour getBBox]
+        if { [$box xMax] < $x_low || [$box xMin] > $x_high || [$box yMax] < $y_low || [$box yMin] > $y_high } {
+          continue
+        }
+        foreach iterm [$neighbour getITerms] {
+          set net [$iterm getNet]
+          if { $net ne "NULL" && [$net getSigType] eq "SIGNAL" } {
+            dict set nets [$net getName] $net
+          }
+        }
       }
     }
-    foreach {match net_name} [regexp -all -inline {net (\S+)} $message] {
-      lappend nets [$block findNet $net_name]
-    }
-    set nets [lsearch -all -inline -not $nets NULL]
-    if { ![llength $nets] } {
-      error "no net found in: $message"
-    }
-    foreach net $nets {
-      utl::info FLW 43 "DRT-1231 on [$net getName]: its wire is destroyed"
+    set restored 0
+    dict for {name net} $nets {
       destroy_wire $net
+      if { [dict exists $guides $name] } {
+        foreach guide [dict get $guides $name] {
+          lassign $guide layer via_layer x_low y_low x_high y_high congested
+          odb::dbGuide_create $net $layer $via_layer [odb::Rect x $x_low $y_low $x_high $y_high] $congested
+        }
+        dict unset guides $name
+        incr restored
+      }
     }
+    utl::info FLW 43 "DRT-1231 on [expr { [llength $pins] / 2 }] pins: [dict size $nets] nearby nets lose their wires,\
+      $restored of them get their guides back"
   }
 } else {
   global_route -end_incremental

@@ -74,3 +74,29 @@ The rtl item on wdata_in[63] therefore stays open as a fault of the proof. What 
 tracker's unit bench that every allocated entry lies below the depth, so that the tag's top bit is never set at 32
 entries or fewer. It passes on three seeds, and with the comparison inverted it fails at the first allocation
 ("entry 0 allocated, beyond the depth of 32").
+
+Retry with signoff 1.6d
+-----------------------
+
+Both runs were on the synthesized netlist of commit 7bc8a91, with the synthesized database given as the final one,
+on 7 threads.
+
+The plain configuration took 1,551 s. Registers, ports, outputs, clocks, resets and loops passed. The macro item
+failed on the same four pins:
+
+::
+
+    fail macros: 4 of 1437 macro inputs differ from the RTL: u_bank_queues.g_macro[3].u_ram.u_ram/wdata_in[63], ...
+    note: 1 registers of the RTL have no partner: queue_write_command[63]
+    note: every difference comes through those registers: rebuild if the RTL changed; if synthesis moved or recoded
+    them, keep their names or list them in [[retimed]] (signoff help logic)
+
+The register was then listed under [[retimed]], in a copy of the configuration that was not committed. With that
+entry, the check leaves what the register feeds to its random runs, and it stopped after 2,000 s:
+
+::
+
+    error run: nothing behind [[retimed]] changed in the random cycles (u_bank_queues.g_macro[3].u_ram.u_ram/wdata_in[63], ...)
+
+The random runs need the listed register's fan-out to move, and bit 63 is 0 in every legal cycle, so that entry
+cannot serve. The pending row stays a 'tool:' row, with the unit bench's check in its place.
