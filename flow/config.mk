@@ -111,5 +111,3 @@ export ECO_SDC = $(PROJECT_ROOT)/constraints/handaxe_pce_func.sdc
 export ECO_HOLD_MARGIN = 5
 export ECO_PORT_HOLD_MARGIN = 15
 export ECO_ROUTE_MEMORY_GB = 28
-export ECO_ROUTE_ATTEMPTS = 3
-export ECO_ACCESS_HALO = 2

@@ -107,17 +107,8 @@ if { [llength $changed] } {
   global_route -end_incremental -allow_congestion -congestion_report_file $::env(REPORTS_DIR)/congestion_eco_hold.rpt
   # The router routes every net that has a guide, over the wires already there: with all guides kept it started the
   # whole block again (1.1 million violations and 37 GB at 30% of the first pass). Only touched nets keep theirs.
-  # Their guides are kept aside for a route that has to be run again.
-  set guides {}
   foreach net [$block getNets] {
     if { ![dict exists $touched [$net getName]] } {
-      set boxes {}
-      foreach guide [$net getGuides] {
-        set box [$guide getBox]
-        lappend boxes [list [$guide getLayer] [$guide getViaLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax] \
-          [$guide isCongested]]
-      }
-      dict set guides [$net getName] $boxes
       $net clearGuides
     }
   }
@@ -135,60 +126,15 @@ if { [llength $changed] } {
   }
   set route_arguments [list -output_drc $::env(REPORTS_DIR)/5_4_eco_hold_drc.rpt \
     -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1]
-  # The router can stop with DRT-1231 on a pin whose access points the wires of untouched nets cover. Those nets
-  # lose their wires and get their guides back, and the route runs again.
-  for { set attempt 1 } { 1 } { incr attempt } {
-    utl::teeStringBegin
-    set failed [catch { detailed_route {*}$route_arguments } message]
-    set output [utl::teeStringEnd]
-    if { !$failed } {
-      break
-    }
-    set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $output]
-    if { ![string match *DRT-1231* $message] || ![llength $pins] || $attempt == $::env(ECO_ROUTE_ATTEMPTS) } {
-      error $message
-    }
-    set nets {}
-    foreach {match pin_name} $pins {
-      set split [string last / $pin_name]
-      set inst [$block findInst [string range $pin_name 0 [expr { $split - 1 }]]]
-      if { $inst eq "NULL" } {
-        error "DRT-1231 names $pin_name, which is not in the block"
-      }
-      # Signal nets of every cell within ECO_ACCESS_HALO of the pin's cell
-      set halo [expr { round($::env(ECO_ACCESS_HALO) * [$block getDbUnitsPerMicron]) }]
-      set area [$inst getBBox]
-      set x_low [expr { [$area xMin] - $halo }]
-      set y_low [expr { [$area yMin] - $halo }]
-      set x_high [expr { [$area xMax] + $halo }]
-      set y_high [expr { [$area yMax] + $halo }]
-      foreach neighbour [$block getInsts] {
-        set box [$neighbour getBBox]
-        if { [$box xMax] < $x_low || [$box xMin] > $x_high || [$box yMax] < $y_low || [$box yMin] > $y_high } {
-          continue
-        }
-        foreach iterm [$neighbour getITerms] {
-          set net [$iterm getNet]
-          if { $net ne "NULL" && [$net getSigType] eq "SIGNAL" } {
-            dict set nets [$net getName] $net
-          }
-        }
-      }
-    }
-    set restored 0
-    dict for {name net} $nets {
-      destroy_wire $net
-      if { [dict exists $guides $name] } {
-        foreach guide [dict get $guides $name] {
-          lassign $guide layer via_layer x_low y_low x_high y_high congested
-          odb::dbGuide_create $net $layer $via_layer [odb::Rect x $x_low $y_low $x_high $y_high] $congested
-        }
-        dict unset guides $name
-        incr restored
-      }
-    }
-    utl::info FLW 43 "DRT-1231 on [expr { [llength $pins] / 2 }] pins: [dict size $nets] nearby nets lose their wires,\
-      $restored of them get their guides back"
+  # The router can stop with DRT-1231 on a pin of an untouched net. Destroying the wires of the nets around that
+  # pin and routing again restarted the whole block (1.15 million violations and 38 GB at 40% of the first pass), so
+  # the stage stops and names the pins.
+  utl::teeStringBegin
+  set failed [catch { detailed_route {*}$route_arguments } message]
+  set output [utl::teeStringEnd]
+  if { $failed } {
+    set pins [lmap {match pin} [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $output] { set pin }]
+    error "detailed route stopped ($message)[expr { [llength $pins] ? " on [join $pins {, }]" : "" }]"
   }
 } else {
   global_route -end_incremental
