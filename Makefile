@@ -61,7 +61,7 @@ signoff-run:
 	taskset -c $(FLOW_CPUS) signoff run $(SIGNOFF_CONFIG)
 
 xcheck-final:
-	$(PYTHON) scripts/xcheck.py --netlist build/flow/results/asap7/handaxe_pce/base/6_final.v
+	$(PYTHON) scripts/xcheck.py --netlist build/flow/results/asap7/handaxe_pce/base/6_final.v --build build/xcheck/final
 
 # Continuous integration: the function checks beside the flow through placement, then the placed checks
 ci:

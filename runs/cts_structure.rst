@@ -88,3 +88,21 @@ The tree was not routed, so the trunk rule and the M5 estimate are unproven on w
 get as far as simulation on this tree. Its netlist gave each pad buffer's net the buffer's own name, which Icarus
 rejects. The nets are now named apart, and the check has not been repeated, so the duty cycle at the narrowest
 core_clk low phase is unchecked.
+
+SRAM taps after routing
+-----------------------
+
+In the routed runs of 890aba8 and 7bc8a91, core_clk's skew with the SRAM pins misses 80 ps while its registers
+alone meet it. The tree step's own log of 7bc8a91 gives the cause: the four bank-queue register files' write clocks
+(core_clk) sit in mc_clk's part of the block, and their taps were taken 67 to 135 um away.
+
+::
+
+    [INFO FLW-0032] u_bank_queues.g_macro\[0\].u_ram.u_ram/wclk through sram_clock_buffer_... on clknet_4_11_0_core_clk_root_regs, 135.222 um from clkbuf_leaf_81_core_clk_root_regs
+    [INFO FLW-0032] u_bank_queues.g_macro\[1\].u_ram.u_ram/wclk through sram_clock_buffer_... on clknet_4_11_0_core_clk_root_regs, 107.844 um from clkbuf_leaf_84_core_clk_root_regs
+
+Each SRAM's buffer stands at its pin, so the tap net's driver drives the whole distance. scripts/clock_skew.tcl on
+the tree database of 7bc8a91 (placement parasitics, SS) puts core_clk's registers between 286.3 and 342.1 ps (55.8 ps)
+and its SRAM pins between 275.5 and 351.6 ps. The latest sink is the write clock of bank-queue register file 1, which
+should be 45 ps early, and the branch balance cannot take delay out. A fifth attempt would drive the long tap wires
+with the SRAM buffer at the tap end or a repeater on the way, and judge the tree stage again. It was not run.
