@@ -4,10 +4,8 @@ Handaxe-PCE integration
 Handaxe-PCE is one flat hard block of 176.256 x 220.32 um with routing on M1 to M7. Its ports, clocks and budgets
 are given in the Handaxe-PCE interface, section Ports, and its clocks and modes in the Handaxe-PCE specification,
 section Clocks and modes. This note covers what the top must provide around it. Every figure below comes from the
-clean-checkout sign-off run of commit ff18529 (the clean run) unless another run is named. That run has the earlier
-clock tree. The tree of the sign-off run of commit 890aba8 arrives at its latest register in 339.5 ps (core_clk),
-304.7 ps (mc_clk) and 296.9 ps (cfg_clk) at SS, so the latencies of the views written from that database are lower
-than those below.
+sign-off run of commit 7bc8a91 (the last run), on its routed database before the hold ECO, unless another run is
+named; the record "Sign-off run of 7bc8a91" tells how that run went.
 
 Pins
 ----
@@ -87,27 +85,29 @@ measured without a driver at the pin.
 ========  ======  ==============  ==============  ==========
 clock     corner  registers (ps)  SRAM pins (ps)  limit (ps)
 ========  ======  ==============  ==============  ==========
-core_clk  SS      318.4 to 414.7  302.5 to 381.3  350
-core_clk  FF      208.8 to 271.7  199.0 to 259.1
-mc_clk    SS      271.5 to 356.3  257.9 to 325.7  350
-mc_clk    FF      181.0 to 237.4  172.0 to 223.2
-cfg_clk   SS      360.2 to 388.5  none            350
-cfg_clk   FF      233.7 to 252.0  none
+core_clk  SS      226.1 to 315.4  214.8 to 295.6  350
+core_clk  FF      153.8 to 225.2  146.1 to 212.5
+mc_clk    SS      224.2 to 283.6  213.0 to 266.2  350
+mc_clk    FF      155.9 to 196.4  148.1 to 186.9
+cfg_clk   SS      236.8 to 274.4  none            350
+cfg_clk   FF      161.4 to 189.7  none
 ========  ======  ==============  ==============  ==========
 
-The insertion limit of 350 ps is missed at SS in the clean run and met in the run of 890aba8 (see the README's
-targets table). The top must allow for the latencies of the views that it is given rather than the limit.
+The registers' figures are the rising edge's min_clock_tree_path and max_clock_tree_path of the last run's models.
+With the port buffer's driver and the 5% variation of sign-off, the same tree reaches its latest register in
+339.9 ps (core_clk), 306.5 ps (mc_clk) and 296.9 ps (cfg_clk) at SS, within the insertion limit of 350 ps. The
+top must allow for the latencies of the views that it is given rather than the limit.
 
 cfg_clk must be core_clk divided by two, its rising edges aligned with every other rising edge of core_clk at the
 block's pins, because the paths between the two are timed as one clock family. The block's timing takes both pins'
 edges at the same instant, so any skew that the top leaves between them comes off the slack of those paths. In the
-clean run the two latencies differed by up to 45.8 ps (mean -9.5 ps) at the registers between the domains, and in
-the run of 890aba8 by up to 26.0 ps (mean 4.1 ps), against the specification's 20 ps.
+last run the two latencies differed by up to 25.5 ps (mean 4.1 ps) at the registers between the domains, against
+the specification's 20 ps.
 
 The PLL clocks must have a duty cycle near 50%. The controller pulse check (scripts/occ_pulse.py) drives core_clk
-and mc_clk at exactly 50%, and the narrowest phase it then saw at SS was 519 ps of core_clk and 592 ps of mc_clk,
+and mc_clk at exactly 50%, and the narrowest phase it then saw at SS was 521 ps of core_clk and 594 ps of mc_clk,
 against the 500 ps and 562.5 ps (45%) that a capture pulse needs. Each phase at the pins may therefore shrink by at
-most 19 ps (core_clk, 48.3% to 51.7% duty) and 29 ps (mc_clk, 47.6% to 52.4%), the top's own distortion included.
+most 21 ps (core_clk, 48.1% to 51.9% duty) and 31 ps (mc_clk, 47.5% to 52.5%), the top's own distortion included.
 
 Resets
 ------
@@ -229,19 +229,25 @@ the block's routed netlist and SPEF in its place. The port budgets are those of 
 check fails if a route is missing or has a violation, if a bus net leaves the reserved tracks over the block, or if
 the model's worst setup or hold slack at a port is more than 45 ps above the flat one or more than 15 ps below it.
 
-In the clean run every bus net crossed on its reserved track, and the model compared with the flat timing as
+In the last run every bus net crossed on its reserved track, and the model compared with the flat timing as
 follows (model minus flat, ps, over the 29 ports):
 
 =======  ================  ================  ================  ================
 corner   inputs, setup     inputs, hold      outputs, setup    outputs, hold
 =======  ================  ================  ================  ================
-SS       +17.1 to +41.8    +22.3 to +25.6    -10.2 to -6.5     +22.6 to +31.5
-FF       +11.0 to +25.3    +14.2 to +15.9    -5.7 to -1.7      +10.9 to +17.4
+SS       +14.2 to +38.8    +15.2 to +22.2    -23.1 to -5.9     +21.7 to +38.1
+FF       +9.4 to +22.7     +10.2 to +13.9    -10.8 to -2.0     +11.3 to +19.9
 =======  ================  ================  ================  ================
 
 The model is optimistic on every arc but output setup, by about 5% of the clock latency and path inside the block,
 which is the on-chip variation that it lacks. On output hold its single late clock-to-output table adds to that. The
-top must therefore keep 45 ps of setup slack and 35 ps of hold slack at the block's ports at SS, and 30 ps and 20 ps
+top must therefore keep 45 ps of setup slack and 40 ps of hold slack at the block's ports at SS, and 25 ps and 20 ps
 at FF, or time those paths flat with the netlist and SPEF. The largest setup error is on cpl_ready, the input with
-the least setup slack. With desc_valid's setup arc made 50 ps longer, the check failed on that port (model minus
-flat -32.9 ps at SS).
+the least setup slack. With desc_valid's setup arc made 50 ps longer, the check failed on that port.
+
+The check fails at SS on desc_ready (-23.1 ps) and birsp_ready (-16.1 ps), and the error there lies in the flat
+reference rather than in the model. OpenSTA, reading the block's SPEF under the block's instance path, drops every
+capacitance on a port node of the block's nets (596 warnings STA-1655, "not connected to net"). Of desc_ready's
+10.8 fF, about 5.3 fF sit on its port node and are lost, so the flat run drives a lighter load than the block has. The
+model's output pin carries the net's full capacitance. Until the flat reference keeps those capacitances, the
+model's output setup at SS should be taken as correct to within the 23.1 ps seen here, on the safe side.

@@ -10,6 +10,7 @@ ci_1cff205             1cff205    placement    +155.7 ps        0       -12.0   
 route_first            4e64822    routed       +63.1 ps         0       +0.3     0         0    38,821 (die)
 signoff_clean          ff18529    routed       +75.9 ps         0       -9.2     0         0    38,832 (die)
 signoff_890aba8        890aba8    routed       +82.7 ps         0       +3.8     0         0    38,833 (die)
+signoff_7bc8a91        7bc8a91    routed       SETUP_TBD        0       HOLD_TBD 0         0    38,833 (die)
 =====================  =========  ===========  ===============  ======  =======  ========  ===  ============
 
 Slack at placement is with placement parasitics and ideal clocks, setup at SS (0.63 V, 100 C) in func mode with scan
@@ -38,11 +39,12 @@ cts_structure      e01578d    trunks, root drivers,       364.2, 50.2 ps     327
 hold_size          ff18529    scan order after the tree   .                  .                  .            2,628
                               (clean tree database)
 signoff_890aba8    890aba8    both, routed with SPEF      339.5, 82.1 ps     304.7, 51.1 ps     26.0 ps      1,493
+signoff_7bc8a91    7bc8a91    the same, scan order fixed  339.9, 83.9 ps     306.5, 52.6 ps     25.5 ps      1,494
 =================  =========  ==========================  =================  =================  ===========  ============
 
-The last row's tree figures are from the routed database with its SPEF, and its hold buffers are those of the tree
-and global route together.
+The last two rows' tree figures are from the routed database with its SPEF, and their hold buffers are those of the
+tree and global route together.
 
 Records: synth_depth32.rst, place_ci.rst, ci_1cff205.rst, cts_tree.rst, route_first.rst, signoff_first.rst,
 cts_balance.rst, cts_insertion.rst, ir_feed.rst, signoff_clean.rst, cts_structure.rst, hold_size.rst, ir_grid.rst,
-rtl_proof.rst, eco_hold.rst, signoff_890aba8.rst.
+rtl_proof.rst, eco_hold.rst, signoff_890aba8.rst, signoff_7bc8a91.rst.

@@ -92,17 +92,27 @@ core_clk low phase is unchecked.
 SRAM taps after routing
 -----------------------
 
-In the routed runs of 890aba8 and 7bc8a91, core_clk's skew with the SRAM pins misses 80 ps while its registers
-alone meet it. The tree step's own log of 7bc8a91 gives the cause: the four bank-queue register files' write clocks
-(core_clk) sit in mc_clk's part of the block, and their taps were taken 67 to 135 um away.
+In the routed runs of 890aba8 and 7bc8a91, core_clk's skew with the SRAM pins misses 80 ps, while its registers
+alone meet it. scripts/clock_skew.tcl at SS gives, on the tree database of 7bc8a91 (placement parasitics) and on
+its routed database (SPEF):
+
+=====================  ======================  ======================
+core_clk sinks         tree database           routed database
+=====================  ======================  ======================
+registers              286.3 to 342.1 ps       267.7 to 339.9 ps
+SRAM clock pins        275.5 to 351.6 ps       256.0 to 304.3 ps
+skew with SRAM pins    76.1 ps                 83.9 ps
+=====================  ======================  ======================
+
+The SRAM branches are balanced on the placement estimate, 45 ps ahead of the latest register. Their taps are far
+from the pins: the tree step's log puts the bank-queue write clocks 67 to 135 um from their leaves.
 
 ::
 
     [INFO FLW-0032] u_bank_queues.g_macro\[0\].u_ram.u_ram/wclk through sram_clock_buffer_... on clknet_4_11_0_core_clk_root_regs, 135.222 um from clkbuf_leaf_81_core_clk_root_regs
     [INFO FLW-0032] u_bank_queues.g_macro\[1\].u_ram.u_ram/wclk through sram_clock_buffer_... on clknet_4_11_0_core_clk_root_regs, 107.844 um from clkbuf_leaf_84_core_clk_root_regs
 
-Each SRAM's buffer stands at its pin, so the tap net's driver drives the whole distance. scripts/clock_skew.tcl on
-the tree database of 7bc8a91 (placement parasitics, SS) puts core_clk's registers between 286.3 and 342.1 ps (55.8 ps)
-and its SRAM pins between 275.5 and 351.6 ps. The latest sink is the write clock of bank-queue register file 1, which
-should be 45 ps early, and the branch balance cannot take delay out. A fifth attempt would drive the long tap wires
-with the SRAM buffer at the tap end or a repeater on the way, and judge the tree stage again. It was not run.
+On the estimate, the latest sink is bank-queue register file 1's write clock, 10 ps after the latest register. Once
+routed, the SRAM pins' range moves down by 19.5 ps at its early end and 47.3 ps at its late end. The earliest, the
+descriptor SRAM's low half at 256.0 ps, sets the skew. A fifth attempt would balance the SRAM branches again after
+global route, with its parasitics, and drive the long tap wires from the tap end. It was not run.

@@ -98,7 +98,8 @@ Not checked
 
 No ECO database was routed, so the finish stage, GDS and the sign-off run on the result (slack, routing and drc)
 were not reached, and the figures after repair are the ECO session's only. TT, capture and shift were not timed
-after the repair. DRT-1231 was not met, and its retry is untested. ``make gds`` runs the stage between detailed route and the finish stage, and ``make eco`` runs it alone.
+after the repair. DRT-1231 was not met in those runs (see the run of 7bc8a91 below). ``make gds`` runs the stage
+between detailed route and the finish stage, and ``make eco`` runs it alone.
 
 The global-route stage now reads the flow SDC again before its repair (flow/global_route_pre.tcl), so that the port
 budgets pick their reference registers on the repaired tree.
@@ -112,3 +113,30 @@ The two margins then added 57 cells (1 for the 5 ps margin, 56 on port paths for
 Pin access and the first pass started with 0 violations, but the route was killed by the kernel at 31 GB after
 5.5 minutes, while the sign-off checks of the pre-ECO database shared the machine. The stage needs the machine's
 memory to itself, as a full detailed route does, and its route is still unproven.
+
+In the sign-off run of 7bc8a91
+------------------------------
+
+The stage had the machine to itself. Its session read FF hold at +4.1 ps before repair, at
+u_tracker.remaining[15][1]. The two margins added 61 cells (3 hold buffers for the 5 ps margin, 58 on port paths for
+15 ps) and rerouted 122 nets. FF hold then read +15.0 ps at u_desc_queue.port_data[195], and SS setup +76.9 ps.
+
+Pin access and the first pass started clean. Five minutes in, between 10% and 20% of the first pass at 31 GB, the
+router stopped:
+
+::
+
+    [ERROR DRT-1231] Pin u_issue.head_first\[13\]\[53\]$_DFFE_PP_/SE does not have access point
+
+That pin is on a net that the ECO did not touch. The retry in the script looked for the pin in the error's own
+text, which holds only "DRT-1231", so the stage failed with "no net found".
+
+Commit b4e1d75 reads the pin from the log instead. It destroys the wires of the signal nets of every cell within
+2 um of the pin's cell, gives those nets back the guides that had been cleared, and routes again. It removed the
+wires of 194 nets, and the same pin failed at the same point. The second route then restarted the whole block, with
+1,153,900 violations and 38.5 GB at 40% of the first pass after 12.5 minutes, and it was stopped.
+
+Since de9507a the stage stops at the first DRT-1231 and names the pins. Sign-off and the own checks of that run
+therefore read the routed database before the ECO, which already meets hold. The ECO's route is still unproven.
+Leads for the next attempt: the new buffers' placement beside u_issue.head_first[13][53] (the padding that they got
+against locked neighbours), and the router's pin access on an instance that the ECO left in place.

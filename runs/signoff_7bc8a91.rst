@@ -1,0 +1,59 @@
+Sign-off run of 7bc8a91
+=======================
+
+``make signoff NUM_CORES=8 FLOW_CPUS=0-7`` on a fresh clone of 7bc8a91, with an empty build, on a machine with
+nothing else running. Synthesis, floorplan, placement, the tree, global route and detailed route ran through. The
+hold ECO stage then stopped in its detailed route on DRT-1231 (runs/eco_hold.rst), so ``make gds`` failed and every
+check that followed found no final database.
+
+The clone was moved to b4e1d75, whose only flow change is the ECO's retry, and ``make do-eco`` was run again. The
+retry restarted the whole block and was stopped, and commit de9507a ends the stage at the first DRT-1231. The routed
+database before the ECO (5_3_fillcell.odb, fill placed) was then finished with ORFS's do-finish and do-gds in a copy
+of the build, and ``signoff run`` and the own checks of ``make signoff`` ran on it from that copy, on CPUs 0 to 14.
+xcheck and xcheck-final ran side by side there in one folder and xcheck failed on the other's image. The two were
+run again one after the other with the Makefile of 43883d6, which gives xcheck-final its own folder, and passed.
+
+Flow
+----
+
+==============================  ======================  ======================
+figure                          run of 890aba8          this run
+==============================  ======================  ======================
+synthesized cells               74,489                  74,489
+placed instances before tree    77,299                  77,299
+hold buffers, tree and GRT      1,378 + 115             1,386 + 108
+routed instances (taps in)      83,243                  83,286
+detailed route                  2 h 11 min, 34.0 GB     2 h 05 min, 34.2 GB
+wire, vias                      621,800 um, 920,251     628,271 um, 920,302
+SLVT share                      13.1%                   13.1%
+utilization, routed             54.5%                   54.5%
+==============================  ======================  ======================
+
+Stage times on 8 threads: synthesis 4.1 min, global placement 5.2 min, tree 5.9 min, global route 11.5 min,
+detailed route 2 h 04 min 40 s, finish and GDS about 6 minutes. The scan order after the tree gave 16,263 hops on
+one leaf, 1,742 on one branch and 636 across branches, against 5,453, 2,223 and 10,965 in placement order.
+
+Clock trees
+-----------
+
+scripts/clock_skew.tcl on the routed database with its SPEF:
+
+==============================  ======================  ======================  ========
+figure                          run of 890aba8          this run                target
+==============================  ======================  ======================  ========
+core_clk insertion, SS          339.5 ps                339.9 ps                350
+mc_clk insertion, SS            304.7 ps                306.5 ps                350
+cfg_clk insertion, SS           296.9 ps                296.9 ps                350
+core_clk skew, SS               82.1 ps                 83.9 ps                 80
+core_clk registers alone, SS    72.0 ps                 72.2 ps                 .
+mc_clk skew, SS                 51.1 ps                 52.6 ps                 80
+cfg_clk to core_clk, SS         26.0 ps (mean 4.1)      25.5 ps (mean 4.1)      20
+core_clk and mc_clk skew, FF    68.9, 34.9 ps           68.6, 35.9 ps           80
+cfg_clk to core_clk, FF         .                       19.9 ps (mean 1.7)      20
+==============================  ======================  ======================  ========
+
+Segments at SS, port buffer, trunk, controller, root to leaves: core_clk 29.0, 22.4, 69.2, 219.3 ps (10.1 ps of the
+budget's margin left), mc_clk 29.3, 31.0, 69.7, 176.4 ps, cfg_clk 29.0, 15.8, 55.1, 196.9 ps. The core_clk skew
+comes from the SRAM pins, whose branches were balanced on the placement estimate (runs/cts_structure.rst). The
+controller pulse check passed at SS and FF, ten captures of ten, with the narrowest low phase 521 ps of core_clk
+against 500 and 594 ps of mc_clk against 562.5.

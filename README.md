@@ -8,12 +8,12 @@ through the block and is checked against the regions in flight in one 900 MHz co
 level, `handaxe_pce`, in ASAP7 with nine SRAM macros, three functional clocks plus scan and three timing modes (func,
 shift, capture).
 
-It is not signed off. The last sign-off run is that of commit 890aba8 (runs/signoff_890aba8.rst), and it gave
-SIGNOFF FAIL with 21 checks passing. Setup and hold are met in every mode at SS, TT and FF, static IR is 1.6% per
-rail, DRC, LVS and routing are clean, and the clock insertion targets are met. Open are the scan chains of that
-routed database (a restart of the tree stage left their scan_in ports unconnected, fixed in 3c09d88 and not yet
-routed), the core_clk skew at 82.1 ps against 80, the cfg_clk match at 26.0 ps against 20, the netlist-to-RTL proof
-on one tied-low bit (a fault of the proof), and one port of the view check (signoff/pending).
+It is not signed off. The last sign-off run is that of commit 7bc8a91 (runs/signoff_7bc8a91.rst), on its routed
+database before the hold ECO, whose detailed route stopped on a pin without access (DRT-1231). Setup and hold are met
+in every mode at SS, TT and FF, static IR is 1.6% per rail, DRC, LVS and routing are clean, every scan chain
+shifts, and the clock insertion targets are met. Open are the hold ECO's route, the core_clk skew with the SRAM pins
+at 83.9 ps against 80, the cfg_clk match at 25.5 ps against 20, the netlist-to-RTL proof on one tied-low bit (a
+fault of the proof), and two ports of the view check, where the flat reference loses capacitance (signoff/pending).
 
 ![routed layout](runs/routed.png)
 
@@ -22,29 +22,29 @@ Targets against measured results
 
 | target | specification | measured | run |
 |---|---|---|---|
-| read checks per 1000 core_clk cycles | 1000 | 1000 | bench `test=workload`, sign-off run of 890aba8 |
-| commands per 1000 mc_clk cycles | 1000 | 1000 | bench `test=workload`, sign-off run of 890aba8 |
-| setup, routed, every mode at SS, TT, FF | met | +82.7 ps worst | runs/signoff_890aba8.rst |
-| hold, routed, every mode at SS, TT, FF | met | +3.8 ps worst (FF) | runs/signoff_890aba8.rst |
-| slew, capacitance, fanout | Liberty's and the SDC's | no pin over its limit | runs/signoff_890aba8.rst |
+| read checks per 1000 core_clk cycles | 1000 | 1000 | bench `test=workload`, sign-off run of 7bc8a91 |
+| commands per 1000 mc_clk cycles | 1000 | 1000 | bench `test=workload`, sign-off run of 7bc8a91 |
+| setup, routed, every mode at SS, TT, FF | met | +76.5 ps worst (SS) | runs/signoff_7bc8a91.rst |
+| hold, routed, every mode at SS, TT, FF | met | +4.1 ps worst (FF) | runs/signoff_7bc8a91.rst |
+| slew, capacitance, fanout | Liberty's and the SDC's | no pin over its limit | runs/signoff_7bc8a91.rst |
 | static IR drop | 3% per rail | 1.63% VDD, 1.57% VSS (from the check's voltage files) | runs/signoff_890aba8.rst, runs/ir_grid.rst |
-| DRC, LVS, routing | clean | pass | runs/signoff_890aba8.rst |
-| clock insertion at SS | at most 350 ps | core_clk 339.5, mc_clk 304.7, cfg_clk 296.9 ps | runs/signoff_890aba8.rst |
-| clock skew with SRAM pins | at most 80 ps | core_clk 82.1, mc_clk 51.1 ps | runs/signoff_890aba8.rst (open) |
-| cfg_clk against core_clk at the registers between them | within 20 ps | up to 26.0 ps, mean 4.1 ps | runs/signoff_890aba8.rst (open) |
-| OCC pulses, routed, SDF at SS and FF | two a capture, phases at least 45% | 10 of 10 captures, narrowest low 521 ps (core) | runs/signoff_890aba8.rst |
-| SLVT share | at most 25% of cells | 13.1% | runs/signoff_890aba8.rst |
-| scan shift through every chain | pattern out with length and inversion | no chain, scan_in unconnected; 24 of 24 on the tree netlist of the fix | runs/signoff_890aba8.rst (open) |
+| DRC, LVS, routing | clean | pass | runs/signoff_7bc8a91.rst |
+| clock insertion at SS | at most 350 ps | core_clk 339.9, mc_clk 306.5, cfg_clk 296.9 ps | runs/signoff_7bc8a91.rst |
+| clock skew with SRAM pins | at most 80 ps | core_clk 83.9 (registers alone 72.2), mc_clk 52.6 ps | runs/signoff_7bc8a91.rst (open) |
+| cfg_clk against core_clk at the registers between them | within 20 ps | up to 25.5 ps, mean 4.1 ps | runs/signoff_7bc8a91.rst (open) |
+| OCC pulses, routed, SDF at SS and FF | two a capture, phases at least 45% | 10 of 10 captures, narrowest low 521 ps (core) | runs/signoff_7bc8a91.rst |
+| SLVT share | at most 25% of cells | 13.1% | runs/signoff_7bc8a91.rst |
+| scan shift through every chain | pattern out with length and inversion | 24 of 24 chains, longest 820 flops | runs/signoff_7bc8a91.rst |
 | power on the workload | none given | 79.2 mW | runs/signoff_890aba8.rst |
-| placed instances | about 50,000 (estimate); corrected plan 78,000 before the tree | 77,299 before the tree, 83,243 routed | runs/signoff_890aba8.rst |
-| hold buffers | 3,000 (corrected plan) | 1,493 (1,378 after the tree, 115 at global route) | runs/signoff_890aba8.rst |
-| starting utilization | 52% | 52.2% of the frozen core (die 176.256 x 220.32 um), 54.5% routed | runs/signoff_890aba8.rst |
-| outline | 1.25 times as tall as wide, die at most 39,000 um2 | 1.25, 38,832 um2 | runs/signoff_890aba8.rst |
-| mutants caught | 85% of 30, 70% of 20 in control | 97% (29 of 30), 100% (20 of 20); survivor 21 has no legal test at the ports | runs/signoff_890aba8.rst |
-| RTL coverage | 90% lines and branches | pass; the one uncovered branch is xlat's unreachable state default | runs/signoff_890aba8.rst |
+| placed instances | about 50,000 (estimate); corrected plan 78,000 before the tree | 77,299 before the tree, 83,286 routed | runs/signoff_7bc8a91.rst |
+| hold buffers | 3,000 (corrected plan) | 1,494 (1,386 after the tree, 108 at global route) | runs/signoff_7bc8a91.rst |
+| starting utilization | 52% | 52.2% of the frozen core (die 176.256 x 220.32 um), 54.5% routed | runs/signoff_7bc8a91.rst |
+| outline | 1.25 times as tall as wide, die at most 39,000 um2 | 1.25, 38,832 um2 | runs/signoff_7bc8a91.rst |
+| mutants caught | 85% of 30, 70% of 20 in control | 97% (29 of 30), 100% (20 of 20); survivor 21 has no legal test at the ports | runs/signoff_7bc8a91.rst |
+| RTL coverage | 90% lines and branches | pass; the one uncovered branch is xlat's unreachable state default | runs/signoff_7bc8a91.rst |
 | CI | about 20 minutes | 22 min 55 s on 7 cores, commit 890aba8 | .ci/run on a clean clone |
 
-Every routed figure comes from the sign-off run of commit 890aba8, on its routed database before the hold ECO.
+Every routed figure comes from the sign-off run of commit 7bc8a91, on its routed database before the hold ECO.
 
 The figures rest on the kit's typical-only SRAM views, derated by 10%, so the SRAM paths are estimates.
 
