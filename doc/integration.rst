@@ -235,19 +235,20 @@ follows (model minus flat, ps, over the 29 ports):
 =======  ================  ================  ================  ================
 corner   inputs, setup     inputs, hold      outputs, setup    outputs, hold
 =======  ================  ================  ================  ================
-SS       +14.2 to +38.8    +15.2 to +22.2    -23.1 to -5.9     +21.7 to +38.1
-FF       +9.4 to +22.7     +10.2 to +13.9    -10.8 to -2.0     +11.3 to +19.9
+SS       +14.2 to +38.8    +15.2 to +22.2    -9.5 to -1.9      +20.0 to +38.1
+FF       +9.4 to +22.7     +10.2 to +13.9    -4.0 to +0.4      +10.5 to +19.9
 =======  ================  ================  ================  ================
 
 The model is optimistic on every arc but output setup, by about 5% of the clock latency and path inside the block,
 which is the on-chip variation that it lacks. On output hold its single late clock-to-output table adds to that. The
 top must therefore keep 45 ps of setup slack and 40 ps of hold slack at the block's ports at SS, and 25 ps and 20 ps
 at FF, or time those paths flat with the netlist and SPEF. The largest setup error is on cpl_ready, the input with
-the least setup slack. With desc_valid's setup arc made 50 ps longer, the check failed on that port.
+the least setup slack. With desc_valid's setup arc made 50 ps longer, the check failed on that port (model minus
+flat -35.8 ps at SS).
 
-The check fails at SS on desc_ready (-23.1 ps) and birsp_ready (-16.1 ps), and the error there lies in the flat
-reference rather than in the model. OpenSTA, reading the block's SPEF under the block's instance path, drops every
-capacitance on a port node of the block's nets (596 warnings STA-1655, "not connected to net"). Of desc_ready's
-10.8 fF, about 5.3 fF sit on its port node and are lost, so the flat run drives a lighter load than the block has. The
-model's output pin carries the net's full capacitance. Until the flat reference keeps those capacitances, the
-model's output setup at SS should be taken as correct to within the 23.1 ps seen here, on the safe side.
+OpenSTA, reading the block's SPEF under the block's instance path, drops every capacitance on a port node of the
+block's nets (596 warnings STA-1655, "not connected to net"). The model's output pin carries its net's whole
+capacitance, so before the check made up for the loss, desc_ready's model read 23.1 ps below the flat timing and
+birsp_ready's 16.1 ps. The flat run now adds what each output net loses (6.1 fF on desc_ready, 4.4 fF on
+birsp_ready, under 1 fF elsewhere) as load on its top port. Inputs and the block's internal nets that couple to a
+port node get no such correction.

@@ -10,7 +10,7 @@ ci_1cff205             1cff205    placement    +155.7 ps        0       -12.0   
 route_first            4e64822    routed       +63.1 ps         0       +0.3     0         0    38,821 (die)
 signoff_clean          ff18529    routed       +75.9 ps         0       -9.2     0         0    38,832 (die)
 signoff_890aba8        890aba8    routed       +82.7 ps         0       +3.8     0         0    38,833 (die)
-signoff_7bc8a91        7bc8a91    routed       SETUP_TBD        0       HOLD_TBD 0         0    38,833 (die)
+signoff_7bc8a91        7bc8a91    routed       +76.5 ps         0       +4.1     0         0    38,833 (die)
 =====================  =========  ===========  ===============  ======  =======  ========  ===  ============
 
 Slack at placement is with placement parasitics and ideal clocks, setup at SS (0.63 V, 100 C) in func mode with scan

@@ -30,6 +30,7 @@ set interfaces {
     s_axil_rvalid s_axil_rdata[0] s_axil_rready}
 }
 set controls {core_clk mc_clk cfg_clk test_mode scan_en}
+set port_load 3
 set top_bus_width 8
 
 proc top_name { port } {
@@ -50,7 +51,7 @@ proc constrain_top { model } {
   set_clock_uncertainty -hold 8 [all_clocks]
   set_case_analysis 0 [get_ports test_mode]
   set_case_analysis 0 [get_ports scan_en]
-  set_load 3 [all_outputs]
+  set_load $::port_load [all_outputs]
   set_timing_derate -early 0.95 -cell_delay
   set_timing_derate -late 1.05 -cell_delay
   set_timing_derate -early 0.95 -net_delay
@@ -337,6 +338,65 @@ if { $step eq "flat" } {
   read_spef $directory/view_top.spef
   read_spef -path u_pce $::env(VIEW_SPEF)
   constrain_top 0
+
+  # Port-node capacitance
+  # Read under the instance path, every capacitance on a port node of the block's SPEF is dropped (STA-1655), which
+  # leaves an output lighter than the model, whose pin carries its net's whole capacitance. What each output net
+  # loses goes back as load on its top port, beside the block's pin.
+  set file [open $::env(VIEW_SPEF)]
+  set ports {}
+  set names {}
+  set dropped {}
+  set section ""
+  while { [gets $file line] >= 0 } {
+    set first [lindex $line 0]
+    switch -glob -- $first {
+      "\*C_UNIT" {
+        if { [lrange $line 1 2] ne "1 PF" } {
+          error "[file tail $::env(VIEW_SPEF)] gives capacitance in [lrange $line 1 2], not 1 PF"
+        }
+      }
+      "\*NAME_MAP" - "\*PORTS" { set section [string range $first 1 end] }
+      "\*D_NET" {
+        set section net
+        set net [lindex $line 1]
+        if { [dict exists $names $net] } {
+          set net [dict get $names $net]
+        }
+      }
+      "\*CAP" { set section cap }
+      "\*RES" - "\*END" - "\*CONN" { set section "" }
+      default {
+        if { $section eq "NAME_MAP" && [llength $line] == 2 } {
+          dict set names $first [string map {\\ {}} [lindex $line 1]]
+        } elseif { $section eq "PORTS" && [llength $line] >= 2 } {
+          dict set ports $first 1
+        } elseif { $section eq "cap" && [llength $line] >= 3 } {
+          foreach node [lrange $line 1 end-1] {
+            if { [dict exists $ports $node] } {
+              set sum [expr { [dict exists $dropped $net] ? [dict get $dropped $net] : 0 }]
+              dict set dropped $net [expr { $sum + [lindex $line end] }]
+              break
+            }
+          }
+        }
+      }
+    }
+  }
+  close $file
+  set restored {}
+  foreach {edge clock budget block_ports} $::interfaces {
+    foreach port $block_ports {
+      set top [get_ports [top_name $port]]
+      if { [get_property $top direction] ne "output" || ![dict exists $dropped $port] } {
+        continue
+      }
+      set capacitance [expr { [dict get $dropped $port] * 1000 }]
+      set_load -pin_load [expr { $::port_load + $capacitance }] $top
+      lappend restored [format "%s %.2f" $port $capacitance]
+    }
+  }
+  puts "port-node capacitance restored (fF): [join $restored {, }]"
   set file [open $directory/slacks_flat_$corner.txt w]
   foreach row [port_slacks] {
     puts $file $row

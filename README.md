@@ -12,8 +12,8 @@ It is not signed off. The last sign-off run is that of commit 7bc8a91 (runs/sign
 database before the hold ECO, whose detailed route stopped on a pin without access (DRT-1231). Setup and hold are met
 in every mode at SS, TT and FF, static IR is 1.6% per rail, DRC, LVS and routing are clean, every scan chain
 shifts, and the clock insertion targets are met. Open are the hold ECO's route, the core_clk skew with the SRAM pins
-at 83.9 ps against 80, the cfg_clk match at 25.5 ps against 20, the netlist-to-RTL proof on one tied-low bit (a
-fault of the proof), and two ports of the view check, where the flat reference loses capacitance (signoff/pending).
+at 83.9 ps against 80, the cfg_clk match at 25.5 ps against 20, and the netlist-to-RTL proof on one tied-low bit (a
+fault of the proof), listed in signoff/pending.
 
 ![routed layout](runs/routed.png)
 
