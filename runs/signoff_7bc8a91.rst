@@ -57,3 +57,68 @@ budget's margin left), mc_clk 29.3, 31.0, 69.7, 176.4 ps, cfg_clk 29.0, 15.8, 55
 comes from the SRAM pins, whose branches were balanced on the placement estimate (runs/cts_structure.rst). The
 controller pulse check passed at SS and FF, ten captures of ten, with the narrowest low phase 521 ps of core_clk
 against 500 and 594 ps of mc_clk against 562.5.
+
+Sign-off
+--------
+
+``signoff run signoff/handaxe_pce.toml`` on that database, CPUs 0 to 14, 52 minutes, with the pending list of
+b4e1d75, which still held the rows of the run of 890aba8:
+
+::
+
+    SIGNOFF FAIL handaxe_pce (not signed off): 24 passed; failed: structure, exceptions, record; open: rtl
+    fail pending/*: nothing fails under the pending row handaxe_pce:structure: remove the row
+    fail pending/*: nothing fails under the pending row handaxe_pce:exceptions: remove the row
+    fail excepted_endpoints: 31676, recorded as 31509 (within 0.02)
+    fail macros: 4 of 1437 macro inputs differ from the RTL: u_bank_queues.g_macro[3].u_ram.u_ram/wdata_in[63], ...
+
+Structure and exceptions fail only on their pending rows, which are now removed: the scan_in ports are connected,
+and every exception matches a path. Record fails because the scan_in paths now fall under the func SDC's scan
+exceptions (31,676 excepted endpoints against 31,509); runs/signoff.csv was renewed from this database with
+``--only size,placement,exceptions,power --record``. rtl stays open on the tied-low bit 63 (runs/rtl_proof.rst).
+
+==============================  ======================  ======================
+figure                          run of 890aba8          this run
+==============================  ======================  ======================
+setup WNS, every mode and       +82.7 ps                +76.5 ps (SS)
+corner
+hold WNS                        +3.8 ps                 +4.1 ps (FF)
+static IR, VDD and VSS          1.63%, 1.57%            1.63%, 1.57%
+power on the workload           79.2 mW                 79.2 mW
+DRC, LVS, routing, gatesim,     pass                    pass
+equiv, electrical, crossings
+structure, exceptions           fail (scan_in)          pass, but for the stale rows
+mutants (control)               29 of 30 (20 of 20)     29 of 30 (20 of 20)
+==============================  ======================  ======================
+
+Worst slack by mode at SS, TT and FF: func and capture setup +76.5, +256.8, +335.6 ps and hold +29.7, +16.1, +4.1 ps;
+shift setup +451.7 ps and hold as in func. The IR figures are read from the check's voltage files (worst node against
+0.7 V), since the check reports drops only when they fail.
+
+Own checks
+----------
+
+==================  ======  ==============================================================================
+check               result  figures
+==================  ======  ==============================================================================
+scan-shift          pass    24 chains, longest 820 flops
+clock-trace         pass    every flop and SRAM of core_clk and mc_clk behind its controller
+clock-skew          fail    core_clk skew 83.9 ps, cfg_clk to core_clk 25.5 ps (SS); FF within the limits
+final-checks        pass    SLVT 13.1%, utilization 54.5%, 918 reserved tracks clear, nothing above M7
+occ-pulse           pass    10 of 10 captures at SS and FF, narrowest low 521 ps (core_clk)
+xcheck              pass    run again apart from xcheck-final (see above)
+xcheck-final        pass    no control output unknown after reset on 6_final.v
+routed-picture      pass    runs/routed.png
+handoff-checked     fail    view check at SS: desc_ready -23.1 ps, birsp_ready -16.1 ps against -15
+==================  ======  ==============================================================================
+
+The view check's failure came from its flat reference, which lost the capacitance on the block's SPEF port nodes
+(Handaxe-PCE integration, section View check). With the correction of commit 957ea1b, ``make check-views`` and
+``make check-views-fail`` on the same views passed: outputs' setup -9.5 to -1.9 ps at SS and -4.0 to +0.4 ps at FF,
+and the damaged model failed at -35.8 ps.
+
+``signoff run signoff/handaxe_pce.toml --release`` on the same database, with the pending list of 3979c96:
+RELEASE_TBD
+
+Not checked: a routed ECO database, and therefore its finish stage, GDS and sign-off; a full ``make signoff`` of one
+commit that runs through without a stop. The hand-off views are those of the database before the ECO.

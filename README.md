@@ -27,7 +27,7 @@ Targets against measured results
 | setup, routed, every mode at SS, TT, FF | met | +76.5 ps worst (SS) | runs/signoff_7bc8a91.rst |
 | hold, routed, every mode at SS, TT, FF | met | +4.1 ps worst (FF) | runs/signoff_7bc8a91.rst |
 | slew, capacitance, fanout | Liberty's and the SDC's | no pin over its limit | runs/signoff_7bc8a91.rst |
-| static IR drop | 3% per rail | 1.63% VDD, 1.57% VSS (from the check's voltage files) | runs/signoff_890aba8.rst, runs/ir_grid.rst |
+| static IR drop | 3% per rail | 1.63% VDD, 1.57% VSS (from the check's voltage files) | runs/signoff_7bc8a91.rst, runs/ir_grid.rst |
 | DRC, LVS, routing | clean | pass | runs/signoff_7bc8a91.rst |
 | clock insertion at SS | at most 350 ps | core_clk 339.9, mc_clk 306.5, cfg_clk 296.9 ps | runs/signoff_7bc8a91.rst |
 | clock skew with SRAM pins | at most 80 ps | core_clk 83.9 (registers alone 72.2), mc_clk 52.6 ps | runs/signoff_7bc8a91.rst (open) |
@@ -35,14 +35,14 @@ Targets against measured results
 | OCC pulses, routed, SDF at SS and FF | two a capture, phases at least 45% | 10 of 10 captures, narrowest low 521 ps (core) | runs/signoff_7bc8a91.rst |
 | SLVT share | at most 25% of cells | 13.1% | runs/signoff_7bc8a91.rst |
 | scan shift through every chain | pattern out with length and inversion | 24 of 24 chains, longest 820 flops | runs/signoff_7bc8a91.rst |
-| power on the workload | none given | 79.2 mW | runs/signoff_890aba8.rst |
+| power on the workload | none given | 79.2 mW | runs/signoff_7bc8a91.rst |
 | placed instances | about 50,000 (estimate); corrected plan 78,000 before the tree | 77,299 before the tree, 83,286 routed | runs/signoff_7bc8a91.rst |
 | hold buffers | 3,000 (corrected plan) | 1,494 (1,386 after the tree, 108 at global route) | runs/signoff_7bc8a91.rst |
 | starting utilization | 52% | 52.2% of the frozen core (die 176.256 x 220.32 um), 54.5% routed | runs/signoff_7bc8a91.rst |
 | outline | 1.25 times as tall as wide, die at most 39,000 um2 | 1.25, 38,832 um2 | runs/signoff_7bc8a91.rst |
 | mutants caught | 85% of 30, 70% of 20 in control | 97% (29 of 30), 100% (20 of 20); survivor 21 has no legal test at the ports | runs/signoff_7bc8a91.rst |
 | RTL coverage | 90% lines and branches | pass; the one uncovered branch is xlat's unreachable state default | runs/signoff_7bc8a91.rst |
-| CI | about 20 minutes | 22 min 55 s on 7 cores, commit 890aba8 | .ci/run on a clean clone |
+| CI | about 20 minutes | 1,379 s (23 min) for commit 7bc8a91 | .ci/run on a clean checkout |
 
 Every routed figure comes from the sign-off run of commit 7bc8a91, on its routed database before the hold ECO.
 
@@ -76,8 +76,8 @@ It runs `signoff run signoff/handaxe_pce.toml --only lock,design,bench,coverage,
 four-state Icarus run and the OCC pulse bench beside the flow through global placement (synthesis, floorplan with scan
 flops, placement with stitched chains), then the placed checks in every mode (unconstrained endpoints, unmatched
 constraints, illegal macros, unconnected supplies), the floorplan and scan check, `signoff run --early` on the placed
-database, and the same own checks on deliberately damaged copies, each of which must fail. On a clean clone of commit 890aba8
-it took 22 min 55 s on 7 cores.
+database, and the same own checks on deliberately damaged copies, each of which must fail. `.ci/run` on a clean
+checkout of commit 7bc8a91 took 1,379 s.
 
 Other targets: `make model` (both Murphi models, about 70 s; `make -C model unfixed` shows the counterexamples on the
 old rules), `make cases` (regenerates tests/cases from the reference model), `make bench`, `make mutants`, `make
@@ -101,7 +101,10 @@ cores. The own checks cover the targets that the command does not measure:
 | scripts/xcheck.py | no control output unknown after reset, four-state, on the RTL and on the netlists | `xcheck`, `xcheck-final` |
 | scripts/check_views.tcl | the abstract and Liberty in a small top: routed to and across, timed against flat timing at SS and FF | `handoff-checked` |
 
-Each of them was seen to fail on a damaged input. The IR feed points in the sign-off configuration come from
+The hold ECO's detailed route stopped on DRT-1231 in the run of 7bc8a91, and since commit de9507a the stage then
+ends with the pins named, so `make signoff` stops at `gds` until that is solved (signoff/pending, runs/eco_hold.rst).
+
+Each of the own checks was seen to fail on a damaged input. The IR feed points in the sign-off configuration come from
 `scripts/feed_points.py` and follow the floorplan, so they are regenerated when the outline changes.
 
 RTL freeze
@@ -121,16 +124,15 @@ Open items are listed in signoff/pending.
 Release 1.0
 -----------
 
-Release 1.0 is the commit that adds this section. Its figures are those of the sign-off run of commit 890aba8
-(runs/signoff_890aba8.rst), and the design is not signed off: the open items are the rows of signoff/pending, each
-with its best figure and cause. `signoff run signoff/handaxe_pce.toml --release` on that database gave
-SIGNOFF FAIL with 21
-checks passing, and rtl, structure, crossings, IR, slack, exceptions and record failing, for the causes of
-runs/signoff_890aba8.rst (under --release an open item counts as a failure).
+Release 1.0 is the commit that last changed this section. Its figures are those of the sign-off run of commit 7bc8a91
+(runs/signoff_7bc8a91.rst), on the routed database before the hold ECO, and the design is not signed off: the open
+items are the rows of signoff/pending, each with its best figure and cause. `signoff run signoff/handaxe_pce.toml
+--release` on that database gave RELEASE_TBD.
 
 The release holds the RTL, the bench and unit benches, the constraints of the three modes, the flow to GDS with the
 hold ECO, the sign-off configuration and the own checks. The hand-off views are built, not kept: `make signoff` (or
 `make gds` and then `make handoff-checked`) writes into build/flow/handoff/ the GDS, the netlist, the LEF abstract,
 the Liberty models at SS and FF, the SPEF of each corner, stand-alone SDCs of func, shift and capture at each corner
 and the pin order, and checks the abstract and models in a small top. doc/integration.rst says what the top must
-provide.
+provide. In the run of 7bc8a91 the hold ECO stopped in its detailed route, so the views were built from
+the routed database before the ECO, finished with ORFS's do-finish and do-gds.
