@@ -64,14 +64,15 @@ Power
 =====================================  ===========================================================
 figure                                 value
 =====================================  ===========================================================
-power on the workload (TT)             74.6 mW, of it 54.1 mW in the SRAMs and 10.9 mW in the clock
-static IR drop in the block, VDD       3.88% (27.2 mV), at bank-queue register file 3
-static IR drop in the block, VSS       3.60% (25.2 mV), at the completion SRAM
+power on the workload (TT)             79.2 mW, of it 54.1 mW in the SRAMs and 15.6 mW in the clock network
+static IR drop in the block, VDD       1.63% (11.4 mV), at the completion SRAM
+static IR drop in the block, VSS       1.57% (11.0 mV), at the completion SRAM
 =====================================  ===========================================================
 
 The block's share of the drop is the 3% per rail that it is signed off against, measured from the M8 feed points.
-The top's grid, bumps and package must fit in what is left of the chip's budget, and four copies draw about 300 mW
-on the workload.
+The top's grid, bumps and package must fit in what is left of the chip's budget, and four copies draw about 320 mW
+on the workload. The SRAMs' share holds the 2.5 mW each that the specification gives them on top of their Liberty
+pin power, and the clock network's share is that of the 4,708 cells that the power check groups as clock.
 
 Clocks
 ------
