@@ -333,7 +333,7 @@ At the tree step it added 14,033 BUFx2, 8,923 of them on shift paths alone, beca
 10,955 of the 18,648 neighbour pairs under different clock branches. On the same tree, with the chains ordered by
 branch and with buffer pruning off so that repair can use the HB delay cells, 2,628 HB4 cells close hold to the
 flow's 10 ps margin (run hold_size). With both in the flow and the new tree, the run of 890aba8 needed 1,378 at the
-tree and 115 at global route.
+tree and 115 at global route, and the run of 7bc8a91, with the same placement, 1,386 and 108.
 
 The macro models (our own, with the kit's pin names) behave as follows. The fakeram macros register the read data at
 the access edge and return the old word during a write, and a fakeregfile reads on its read clock with registered
