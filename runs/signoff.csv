@@ -2,15 +2,15 @@ name,figure,value
 handaxe_pce,bench_commands_per_kcycle,1000
 handaxe_pce,bench_cycles,5462
 handaxe_pce,bench_read_checks_per_kcycle,1000
-handaxe_pce,cell_area_um2,13133.7
+handaxe_pce,cell_area_um2,13138.7
 handaxe_pce,core_area_um2,37980.8
 handaxe_pce,die_area_um2,38832.7
-handaxe_pce,excepted_endpoints,31509
+handaxe_pce,excepted_endpoints,31676
 handaxe_pce,exceptions,43
 handaxe_pce,hold_slack_ns,0.000277
 handaxe_pce,max_delays_ns,19.583
 handaxe_pce,period_ns,1.111
-handaxe_pce,power_mw,79.1759
+handaxe_pce,power_mw,79.1723
 handaxe_pce,setup_slack_ns,0.063115
 handaxe_pce,synth_cells,74480
 handaxe_pce,timed_endpoints,117479

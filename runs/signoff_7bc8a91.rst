@@ -118,7 +118,15 @@ The view check's failure came from its flat reference, which lost the capacitanc
 and the damaged model failed at -35.8 ps.
 
 ``signoff run signoff/handaxe_pce.toml --release`` on the same database, with the pending list of 3979c96:
-RELEASE_TBD
+
+::
+
+    SIGNOFF FAIL handaxe_pce (not signed off): 26 passed; failed: rtl, record
+    fail excepted_endpoints: 31676, recorded as 31509 (within 0.02)
+
+rtl fails on its open 'tool:' row, which --release counts as a failure, and record on the moved figure, which
+``--only size,placement,exceptions,power --record`` on the same database has since written to runs/signoff.csv
+(excepted endpoints 31,676, cell area 13,138.7 um2, power 79.17 mW).
 
 Not checked: a routed ECO database, and therefore its finish stage, GDS and sign-off; a full ``make signoff`` of one
 commit that runs through without a stop. The hand-off views are those of the database before the ECO.

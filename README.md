@@ -127,7 +127,9 @@ Release 1.0
 Release 1.0 is the commit that last changed this section. Its figures are those of the sign-off run of commit 7bc8a91
 (runs/signoff_7bc8a91.rst), on the routed database before the hold ECO, and the design is not signed off: the open
 items are the rows of signoff/pending, each with its best figure and cause. `signoff run signoff/handaxe_pce.toml
---release` on that database gave RELEASE_TBD.
+--release` on that database gave SIGNOFF FAIL with 26 checks passing: rtl failed on its pending 'tool:' row (under
+--release an open item counts as a failure), and record on the excepted-endpoint figure that the run moved.
+runs/signoff.csv now holds that database's figures.
 
 The release holds the RTL, the bench and unit benches, the constraints of the three modes, the flow to GDS with the
 hold ECO, the sign-off configuration and the own checks. The hand-off views are built, not kept: `make signoff` (or
