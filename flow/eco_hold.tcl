@@ -16,6 +16,67 @@ proc report_slack {} {
   }
 }
 
+# A wire read back from the database can end exactly on a boundary of the detailed router's first-pass workers,
+# seven global-route cells apart, inside a pin whose access points all lie in the next worker. The router then
+# stops with DRT-1231 on a net that the ECO never touched (u_issue.head_first[13][53] SE in the run of 7bc8a91).
+proc boundary_nets { block } {
+  set grid [$block getGCellGrid]
+  foreach axis {x y} lines {getGridX getGridY} {
+    set all [$grid $lines]
+    set edges($axis) {}
+    for { set index 0 } { $index < [llength $all] } { incr index 7 } {
+      lappend edges($axis) [lindex $all $index]
+    }
+  }
+  set nets {}
+  foreach net [$block getNets] {
+    if { [$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL" } {
+      continue
+    }
+    set pins {}
+    foreach iterm [$net getITerms] {
+      set box [$iterm getBBox]
+      set x {}
+      set y {}
+      foreach edge $edges(x) {
+        if { $edge >= [$box xMin] && $edge <= [$box xMax] } {
+          lappend x $edge
+        }
+      }
+      foreach edge $edges(y) {
+        if { $edge >= [$box yMin] && $edge <= [$box yMax] } {
+          lappend y $edge
+        }
+      }
+      if { [llength $x] || [llength $y] } {
+        lappend pins [list [$box xMin] [$box yMin] [$box xMax] [$box yMax] $x $y]
+      }
+    }
+    if { ![llength $pins] } {
+      continue
+    }
+    set decoder [odb::dbWireDecoder]
+    $decoder begin [$net getWire]
+    set points {}
+    while { [set opcode [$decoder next]] != $odb::dbWireDecoder_END_DECODE } {
+      if { $opcode == $odb::dbWireDecoder_POINT || $opcode == $odb::dbWireDecoder_POINT_EXT } {
+        lappend points [$decoder getPoint]
+      }
+    }
+    foreach pin $pins {
+      lassign $pin x_min y_min x_max y_max x_edges y_edges
+      foreach point $points {
+        lassign $point x y
+        if { $x >= $x_min && $x <= $x_max && $y >= $y_min && $y <= $y_max
+            && ($x in $x_edges || $y in $y_edges) } {
+          dict set nets [$net getName] $net
+        }
+      }
+    }
+  }
+  return $nets
+}
+
 proc destroy_wire { net } {
   if { [$net getWire] ne "NULL" } {
     odb::dbWire_destroy [$net getWire]
@@ -102,13 +163,21 @@ if { [llength $changed] } {
     destroy_wire $net
   }
   utl::info FLW 41 "[dict size $touched] nets rerouted"
+  set boundary [boundary_nets $block]
+  dict for {name net} $boundary {
+    if { ![llength [$net getGuides]] } {
+      error "net $name ends on a worker boundary inside a pin and has no guides"
+    }
+    destroy_wire $net
+  }
+  utl::info FLW 45 "[dict size $boundary] nets with a wire ending on a worker boundary inside a pin rerouted"
   # The incremental route stopped on overflow with the new buffers' nets (GRT-0116), which the detailed router is left
   # to clear.
   global_route -end_incremental -allow_congestion -congestion_report_file $::env(REPORTS_DIR)/congestion_eco_hold.rpt
   # The router routes every net that has a guide, over the wires already there: with all guides kept it started the
-  # whole block again (1.1 million violations and 37 GB at 30% of the first pass). Only touched nets keep theirs.
+  # whole block again (1.1 million violations and 37 GB at 30% of the first pass). Only the nets above keep theirs.
   foreach net [$block getNets] {
-    if { ![dict exists $touched [$net getName]] } {
+    if { ![dict exists $touched [$net getName]] && ![dict exists $boundary [$net getName]] } {
       $net clearGuides
     }
   }
@@ -126,9 +195,8 @@ if { [llength $changed] } {
   }
   set route_arguments [list -output_drc $::env(REPORTS_DIR)/5_4_eco_hold_drc.rpt \
     -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1]
-  # The router can stop with DRT-1231 on a pin of an untouched net. Destroying the wires of the nets around that
-  # pin and routing again restarted the whole block (1.15 million violations and 38 GB at 40% of the first pass), so
-  # the stage stops and names the pins.
+  # Should DRT-1231 still come, a second route in the same session restarts the whole block (1.15 million violations
+  # and 38 GB at 40% of the first pass), so the stage stops and names the pins.
   utl::teeStringBegin
   set failed [catch { detailed_route {*}$route_arguments } message]
   set output [utl::teeStringEnd]
