@@ -111,3 +111,5 @@ export ECO_SDC = $(PROJECT_ROOT)/constraints/handaxe_pce_func.sdc
 export ECO_HOLD_MARGIN = 5
 export ECO_PORT_HOLD_MARGIN = 15
 export ECO_ROUTE_MEMORY_GB = 28
+export ECO_SKEW_GUARD = 12
+export ECO_MATCH_LIMIT = 17

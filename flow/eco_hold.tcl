@@ -16,18 +16,23 @@ proc report_slack {} {
   }
 }
 
-# A wire read back from the database can end exactly on a boundary of the detailed router's first-pass workers,
-# seven global-route cells apart, inside a pin whose access points all lie in the next worker. The router then
-# stops with DRT-1231 on a net that the ECO never touched (u_issue.head_first[13][53] SE in the run of 7bc8a91).
+# A wire read back from the database can end exactly on a worker's edge inside a pin whose access points all lie in
+# the next worker. The router then stops with DRT-1231 on a net that the ECO never touched
+# (u_issue.head_first[13][53] SE in the run of 7bc8a91). Workers are whole global-route cells, and their offset
+# changes from pass to pass, so every cell edge counts.
+proc edges_within { edges low high } {
+  set index [lsearch -sorted -integer -bisect $edges [expr { $low - 1 }]]
+  set within {}
+  while { [incr index] < [llength $edges] && [lindex $edges $index] <= $high } {
+    lappend within [lindex $edges $index]
+  }
+  return $within
+}
+
 proc boundary_nets { block } {
   set grid [$block getGCellGrid]
-  foreach axis {x y} lines {getGridX getGridY} {
-    set all [$grid $lines]
-    set edges($axis) {}
-    for { set index 0 } { $index < [llength $all] } { incr index 7 } {
-      lappend edges($axis) [lindex $all $index]
-    }
-  }
+  set edges(x) [$grid getGridX]
+  set edges(y) [$grid getGridY]
   set nets {}
   foreach net [$block getNets] {
     if { [$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL" } {
@@ -36,18 +41,8 @@ proc boundary_nets { block } {
     set pins {}
     foreach iterm [$net getITerms] {
       set box [$iterm getBBox]
-      set x {}
-      set y {}
-      foreach edge $edges(x) {
-        if { $edge >= [$box xMin] && $edge <= [$box xMax] } {
-          lappend x $edge
-        }
-      }
-      foreach edge $edges(y) {
-        if { $edge >= [$box yMin] && $edge <= [$box yMax] } {
-          lappend y $edge
-        }
-      }
+      set x [edges_within $edges(x) [$box xMin] [$box xMax]]
+      set y [edges_within $edges(y) [$box yMin] [$box yMax]]
       if { [llength $x] || [llength $y] } {
         lappend pins [list [$box xMin] [$box yMin] [$box xMax] [$box yMax] $x $y]
       }
@@ -121,6 +116,7 @@ foreach inst [$block getInsts] {
     lappend held $inst
   }
 }
+source $::env(PROJECT_ROOT)/flow/eco_clock.tcl
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin 0 -verbose
 
 # Port paths
@@ -166,11 +162,11 @@ if { [llength $changed] } {
   set boundary [boundary_nets $block]
   dict for {name net} $boundary {
     if { ![llength [$net getGuides]] } {
-      error "net $name ends on a worker boundary inside a pin and has no guides"
+      error "net $name ends on a cell edge inside a pin and has no guides"
     }
     destroy_wire $net
   }
-  utl::info FLW 45 "[dict size $boundary] nets with a wire ending on a worker boundary inside a pin rerouted"
+  utl::info FLW 45 "[dict size $boundary] nets with a wire ending on a cell edge inside a pin rerouted"
   # The incremental route stopped on overflow with the new buffers' nets (GRT-0116), which the detailed router is left
   # to clear.
   global_route -end_incremental -allow_congestion -congestion_report_file $::env(REPORTS_DIR)/congestion_eco_hold.rpt

@@ -140,3 +140,35 @@ Since de9507a the stage stops at the first DRT-1231 and names the pins. Sign-off
 therefore read the routed database before the ECO, which already meets hold. The ECO's route is still unproven.
 Leads for the next attempt: the new buffers' placement beside u_issue.head_first[13][53] (the padding that they got
 against locked neighbours), and the router's pin access on an instance that the ECO left in place.
+
+Wires that end on a cell edge
+-----------------------------
+
+The stop does not need the ECO. The routed database of 7bc8a91 (5_2_route.odb), read back and routed again with
+no change, stopped the same way, between 10% and 20% of the first pass:
+
+::
+
+    [ERROR DRT-1231] Pin u_issue.head_first\[13\]\[53\]$_DFFE_PP_/SE does not have access point
+
+The pin's shapes span x = 139.639 to 140.678 um. Its net's M2 wire has a point at x = 139.650 um, which is a
+global-route cell edge (0.57 um cells, 245 of them from the die's edge) and, at seven cells a worker, the right
+edge of a first-pass worker. The pin's access point is at 139.653 um, in the next worker. Read back from the
+database, the wire's end on that edge counts as a connection to the pin in the left worker, which has no access
+point for it, and the router stops.
+
+The stage now finds every net with a wire point on a cell edge inside one of its pins, destroys its wire and keeps
+its guide, so that the router routes it again from the pins (``boundary_nets`` in flow/eco_hold.tcl). Workers are
+whole cells and their offset changes from pass to pass, so every cell edge counts, not only the first pass's.
+
+=================================================  ==============================================
+run on the routed database of 7bc8a91              result
+=================================================  ==============================================
+no change, first pass only                         DRT-1231 on the same pin, 10% to 20% in
+34 nets on first-pass edges rerouted, first pass   100% with 1,644 violations, no DRT-1231
+every cell edge                                    322 nets found in 19 s, every one with a guide
+=================================================  ==============================================
+
+Both runs were limited to one pass (``-droute_end_iter 1``), and the second was killed by the kernel at 32.6 GB
+after that pass, beside the detailed route of the next clean run. Later passes, whose workers sit on other cell
+edges, were not run outside the clean run.

@@ -1,0 +1,182 @@
+# Clock pads on the routed block
+# The tree step balances on the placement estimate. Once routed, the early SRAM branches and a few cfg_clk registers
+# and their core_clk partners fall outside the specification's skew limits (runs/cts_structure.rst), so each early
+# sink gets buffers of its own in front of its clock pin here.
+# Every decision is taken on the latencies of the extracted block with CLOCK_PAD_DELAY a pad. Once a pin moves to a
+# pad, its old net loses its extracted parasitics in this session, and the timer would see that net's other sinks
+# early.
+
+set pad_master [[ord::get_db] findMaster $::env(CTS_BUF_LIST)]
+set pad_delay $::env(CLOCK_PAD_DELAY)
+set skew_limit 80.0
+set ::eco_pads 0
+
+proc insert_clock_pad { pin } {
+  set block [ord::get_db_block]
+  set iterm [sta::sta_to_db_pin $pin]
+  set net [$iterm getNet]
+  lassign [$iterm getAvgXY] found x y
+  set name clock_pad_eco_[incr ::eco_pads]
+  set pad [odb::dbInst_create $block $::pad_master $name]
+  set output [odb::dbNet_create $block ${name}_net]
+  $output setSigType CLOCK
+  $iterm disconnect
+  [$pad findITerm A] connect $net
+  [$pad findITerm Y] connect $output
+  $iterm connect $output
+  $pad setLocation [expr { int($x) }] [expr { int($y) }]
+  $pad setPlacementStatus PLACED
+}
+
+proc functional_clock { pin } {
+  return [lsearch -inline -regexp [lmap reached [get_property $pin clocks] { get_name $reached }] \
+    {^(core|mc|cfg)_clk$}]
+}
+
+# Sinks and their latencies
+set block [ord::get_db_block]
+set sram_pins {}
+foreach inst [$block getInsts] {
+  if { [[$inst getMaster] isBlock] } {
+    foreach pin [get_pins -of_objects [get_cells [$inst getName]]] {
+      if { [get_property $pin lib_pin_name] in {clk wclk rclk} } {
+        lappend sram_pins $pin
+      }
+    }
+  }
+}
+set latency [dict create]
+set latest [dict create core_clk 0 mc_clk 0]
+foreach pin [all_registers -edge_triggered -clock_pins] {
+  set clock [functional_clock $pin]
+  if { $clock ne "" } {
+    dict set latency $pin [get_property $pin arrival_max_rise]
+    if { $clock ne "cfg_clk" && $pin ni $sram_pins } {
+      dict set latest $clock [expr { max([dict get $latest $clock], [dict get $latency $pin]) }]
+    }
+  }
+}
+set pairs {}
+foreach {from to} {cfg_clk core_clk core_clk cfg_clk} {
+  foreach side {max min} {
+    foreach end [find_timing_paths -from [get_clocks $from] -to [get_clocks $to] -path_delay $side \
+        -group_path_count 100000 -endpoint_path_count 1] {
+      set ends {}
+      foreach point [list [get_property $end startpoint] [get_property $end endpoint]] {
+        if { [sta::object_type $point] ne "Pin" } {
+          continue
+        }
+        foreach candidate [get_pins -of_objects [get_cells -of_objects $point]] {
+          if { [dict exists $latency $candidate] } {
+            lappend ends $candidate
+          }
+        }
+      }
+      if { [llength $ends] == 2 } {
+        lassign $ends start stop
+        lappend pairs [expr { $from eq "cfg_clk" ? [list $start $stop] : [list $stop $start] }]
+      }
+    }
+  }
+}
+set pairs [lsort -unique $pairs]
+set pads [dict create]
+
+# SRAM clock pins
+# The pads go between the pin and its own buffer, so the tap net keeps its wire. A pin ends no earlier than
+# ECO_SKEW_GUARD inside the skew limit below its clock's latest register.
+foreach pin $sram_pins {
+  set clock [functional_clock $pin]
+  if { $clock ni {core_clk mc_clk} } {
+    continue
+  }
+  set floor [expr { [dict get $latest $clock] - $skew_limit + $::env(ECO_SKEW_GUARD) }]
+  set before [get_property $pin arrival_max_rise]
+  set count [expr { $before < $floor ? min(3, int(ceil(($floor - $before) / $pad_delay))) : 0 }]
+  if { $count } {
+    dict set pads $pin $count
+    dict set latency $pin [expr { $before + $count * $pad_delay }]
+    utl::info FLW 46 [format "%s (%s): %d pads, %.1f ps against %.1f ps" [get_full_name $pin] $clock $count $before \
+      $floor]
+  }
+}
+
+# cfg_clk registers and their core_clk partners
+# Each pair's latency difference ends within ECO_MATCH_LIMIT. The earlier register of the worst pair gets a pad,
+# together with the early partner of any of its pairs that the pad would push out of the limit, when no pair of
+# theirs then leaves the limit.
+proc pair_difference { pair } {
+  lassign $pair cfg core
+  return [expr { [dict get $::latency $core] - [dict get $::latency $cfg] }]
+}
+proc shift_latency { pins delay } {
+  foreach pin $pins {
+    dict set ::latency $pin [expr { [dict get $::latency $pin] + $delay }]
+  }
+}
+proc pairs_outside { pins } {
+  set outside {}
+  foreach pair $::pairs {
+    foreach pin $pins {
+      if { $pin in $pair && abs([pair_difference $pair]) > $::env(ECO_MATCH_LIMIT) } {
+        lappend outside $pair
+        break
+      }
+    }
+  }
+  return $outside
+}
+set limit $::env(ECO_MATCH_LIMIT)
+set refused {}
+while { 1 } {
+  set worst ""
+  set worst_difference 0
+  foreach pair $pairs {
+    set difference [pair_difference $pair]
+    if { abs($difference) > $limit && abs($difference) > abs($worst_difference) && $pair ni $refused } {
+      set worst $pair
+      set worst_difference $difference
+    }
+  }
+  if { $worst eq "" } {
+    break
+  }
+  lassign $worst cfg core
+  set moved [list [expr { $worst_difference > 0 ? $cfg : $core }]]
+  shift_latency $moved $pad_delay
+  foreach pair [pairs_outside $moved] {
+    set other [lindex $pair [expr { [lindex $pair 0] in $moved }]]
+    if { $other ni $moved } {
+      lappend moved $other
+      shift_latency [list $other] $pad_delay
+    }
+  }
+  set outside [pairs_outside $moved]
+  set names [join [lmap pin $moved { get_full_name $pin }] ", "]
+  if { [llength $outside] } {
+    set pair [lindex $outside 0]
+    utl::info FLW 47 [format "%s: no pad, %s to %s would read %.1f ps" $names [get_full_name [lindex $pair 0]] \
+      [get_full_name [lindex $pair 1]] [pair_difference $pair]]
+    shift_latency $moved -$pad_delay
+    lappend refused $worst
+  } else {
+    foreach pin $moved {
+      dict incr pads $pin
+    }
+    utl::info FLW 48 [format "%s: pad, pair difference %.1f to %.1f ps" $names $worst_difference \
+      [pair_difference $worst]]
+  }
+}
+set worst_difference 0
+foreach pair $pairs {
+  set worst_difference [expr { max($worst_difference, abs([pair_difference $pair])) }]
+}
+
+# Pads
+dict for {pin count} $pads {
+  for { set index 0 } { $index < $count } { incr index } {
+    insert_clock_pad $pin
+  }
+}
+utl::info FLW 49 [format "%d clock pads, %d cfg_clk and core_clk pairs, worst difference %.1f ps with the pads" \
+  $::eco_pads [llength $pairs] $worst_difference]
