@@ -116,3 +116,49 @@ On the estimate, the latest sink is bank-queue register file 1's write clock, 10
 routed, the SRAM pins' range moves down by 19.5 ps at its early end and 47.3 ps at its late end. The earliest, the
 descriptor SRAM's low half at 256.0 ps, sets the skew. A fifth attempt would balance the SRAM branches again after
 global route, with its parasitics, and drive the long tap wires from the tap end. It was not run.
+
+Pads on the routed block
+------------------------
+
+The global route's parasitics were no better a guide. On the same run, its estimate (global route repeated on
+5_1_grt.odb, SS) against the extraction of the routed block:
+
+=====================================  ==============  ==============
+core_clk sink, SS                      global route    routed
+=====================================  ==============  ==============
+latest register                        354.2 ps        339.9 ps
+bank-queue register files 0 and 1      355.2, 359.1    301.3, 304.3
+translation SRAMs                      327.3, 330.6    284.9, 287.5
+descriptor SRAM, low and high halves   272.9, 278.8    256.0, 261.4
+=====================================  ==============  ==============
+
+Registers move by about 14 ps and the long SRAM taps by up to 55 ps, so a balance before routing cannot place the
+SRAM pins to a few picoseconds. The fifth attempt therefore pads the early sinks on the routed block, in the ECO
+stage before its hold repair (flow/eco_clock.tcl), on the latencies of the extracted block:
+
+* An SRAM clock pin earlier than its clock's latest register less 80 ps plus ECO_SKEW_GUARD (12 ps) gets
+  BUFx12 pads between its own buffer and the pin, one for every CLOCK_PAD_DELAY (21 ps) short.
+* For the cfg_clk registers and their core_clk partners, the earlier register of the worst pair over
+  ECO_MATCH_LIMIT (17 ps) gets a pad in front of its clock pin, together with the early partner of any pair that the
+  pad would push out; a move that leaves any of their pairs outside is refused.
+
+Decisions use 21 ps a pad, not the timer after each edit: a pin moved to a pad takes its old net's extracted
+parasitics away in the session, and the net's other sinks then read early. A first version that timed after each
+edit ended with a worst pair of 27.7 ps.
+
+On the routed database of 7bc8a91 (ECO session without its route, both corners read from one extraction):
+
+====================================  ===================================================
+pads                                  sinks
+====================================  ===================================================
+3 (SRAM pins)                         bank-queue register file 2 write clock (270.8 ps),
+                                      descriptor SRAM high and low (261.4, 256.0 ps),
+                                      against 271.9 ps
+16 (cfg_clk and core_clk pairs)       core_in_reset_q, three u_xlat refill and miss flags,
+                                      s_axil_rdata[0, 1, 2, 5, 6, 17, 22, 23] with four
+                                      core_clk partners of theirs
+====================================  ===================================================
+
+The modelled worst pair went from 25.5 to 16.9 ps, and the hold repair that follows took the new hold misses. The
+routed result is in the sign-off record of the run that carried it.
+

@@ -42,7 +42,7 @@ Targets against measured results
 | outline | 1.25 times as tall as wide, die at most 39,000 um2 | 1.25, 38,832 um2 | runs/signoff_7bc8a91.rst |
 | mutants caught | 85% of 30, 70% of 20 in control | 97% (29 of 30), 100% (20 of 20); survivor 21 has no legal test at the ports | runs/signoff_7bc8a91.rst |
 | RTL coverage | 90% lines and branches | pass; the one uncovered branch is xlat's unreachable state default | runs/signoff_7bc8a91.rst |
-| CI | about 20 minutes | 1,379 s (23 min) for commit 7bc8a91; 1,690 s for 50e4c89 beside two sign-off runs | .ci/run on a clean checkout |
+| CI | about 20 minutes | 1,379 s (23 min) for commit 7bc8a91; 2,030 s for 95fba47 beside a detailed route | .ci/run on a clean checkout |
 
 Every routed figure comes from the sign-off run of commit 7bc8a91, on its routed database before the hold ECO.
 
@@ -77,7 +77,8 @@ four-state Icarus run and the OCC pulse bench beside the flow through global pla
 flops, placement with stitched chains), then the placed checks in every mode (unconstrained endpoints, unmatched
 constraints, illegal macros, unconnected supplies), the floorplan and scan check, `signoff run --early` on the placed
 database, and the same own checks on deliberately damaged copies, each of which must fail. `.ci/run` on a clean
-checkout of commit 7bc8a91 took 1,379 s, and of commit 50e4c89, beside two sign-off runs, 1,690 s (6 of 6 passed).
+checkout of commit 7bc8a91 took 1,379 s, and of commit 95fba47, beside a detailed route on the other eight cores,
+2,030 s (6 of 6 passed).
 
 Other targets: `make model` (both Murphi models, about 70 s; `make -C model unfixed` shows the counterexamples on the
 old rules), `make cases` (regenerates tests/cases from the reference model), `make bench`, `make mutants`, `make
