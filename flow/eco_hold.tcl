@@ -177,39 +177,14 @@ if { [llength $changed] } {
       $net clearGuides
     }
   }
-
-  # Detailed route
-  # A detailed route loads the whole block, so it waits for the memory it needs on a shared machine.
-  set needed [expr { $::env(ECO_ROUTE_MEMORY_GB) * 1024 * 1024 }]
-  while { 1 } {
-    regexp {MemAvailable:\s+(\d+)} [exec cat /proc/meminfo] -> available
-    if { $available >= $needed } {
-      break
-    }
-    utl::info FLW 42 "[expr { $available / 1048576 }] GB available, waiting for $::env(ECO_ROUTE_MEMORY_GB)"
-    after 60000
-  }
-  set route_arguments [list -output_drc $::env(REPORTS_DIR)/5_4_eco_hold_drc.rpt \
-    -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1]
-  # Should DRT-1231 still come, a second route in the same session restarts the whole block (1.15 million violations
-  # and 38 GB at 40% of the first pass), so the stage stops and names the pins.
-  utl::teeStringBegin
-  set failed [catch { detailed_route {*}$route_arguments } message]
-  set output [utl::teeStringEnd]
-  if { $failed } {
-    set pins [lmap {match pin} [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $output] { set pin }]
-    error "detailed route stopped ($message)[expr { [llength $pins] ? " on [join $pins {, }]" : "" }]"
-  }
 } else {
   global_route -end_incremental
-}
-check_antennas -report_file $::env(REPORTS_DIR)/5_4_eco_hold_antennas.log
-if { ![design_is_routed] } {
-  error "the ECO left unrouted nets"
+  foreach net [$block getNets] {
+    $net clearGuides
+  }
 }
 
-# Fill and supplies
-filler_placement $::env(FILL_CELLS)
-check_placement
-global_connect
-write_db $::env(RESULTS_DIR)/5_4_eco_hold.odb
+# The detailed route runs in a session of its own (flow/eco_route.tcl). In this one the global router still holds
+# every net's route, which the detailed router takes as guides over the wires already there: the route of the run of
+# 52acca5 reached 2.5 million violations at 80% of its first pass.
+write_db $::env(RESULTS_DIR)/5_4_eco_placed.odb

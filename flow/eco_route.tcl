@@ -1,0 +1,56 @@
+# Detailed route of the hold ECO
+
+source $::env(SCRIPTS_DIR)/load.tcl
+read_db $::env(RESULTS_DIR)/5_4_eco_placed.odb
+source $::env(PLATFORM_DIR)/setRC.tcl
+set block [ord::get_db_block]
+source $::env(FASTROUTE_TCL)
+
+# Nets to route
+# Only the nets that the repair session left without wires keep guides, and each of them needs one.
+set guided 0
+foreach net [$block getNets] {
+  if { [$net getSigType] in {POWER GROUND} || [llength [$net getITerms]] + [llength [$net getBTerms]] < 2 } {
+    continue
+  }
+  set has_wire [expr { [$net getWire] ne "NULL" }]
+  set has_guides [expr { [llength [$net getGuides]] > 0 }]
+  if { !$has_wire && !$has_guides } {
+    error "net [$net getName] has neither a wire nor a guide"
+  }
+  incr guided $has_guides
+}
+utl::info FLW 50 "$guided nets to route"
+
+if { $guided } {
+  # A detailed route loads the whole block, so it waits for the memory it needs on a shared machine.
+  set needed [expr { $::env(ECO_ROUTE_MEMORY_GB) * 1024 * 1024 }]
+  while { 1 } {
+    regexp {MemAvailable:\s+(\d+)} [exec cat /proc/meminfo] -> available
+    if { $available >= $needed } {
+      break
+    }
+    utl::info FLW 42 "[expr { $available / 1048576 }] GB available, waiting for $::env(ECO_ROUTE_MEMORY_GB)"
+    after 60000
+  }
+  # Should DRT-1231 still come, a second route in the same session restarts the whole block (1.15 million violations
+  # and 38 GB at 40% of the first pass), so the stage stops and names the pins.
+  utl::teeStringBegin
+  set failed [catch { detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_hold_drc.rpt \
+    -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1 } message]
+  set output [utl::teeStringEnd]
+  if { $failed } {
+    set pins [lmap {match pin} [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $output] { set pin }]
+    error "detailed route stopped ($message)[expr { [llength $pins] ? " on [join $pins {, }]" : "" }]"
+  }
+}
+check_antennas -report_file $::env(REPORTS_DIR)/5_4_eco_hold_antennas.log
+if { ![design_is_routed] } {
+  error "the ECO left unrouted nets"
+}
+
+# Fill and supplies
+filler_placement $::env(FILL_CELLS)
+check_placement
+global_connect
+write_db $::env(RESULTS_DIR)/5_4_eco_hold.odb
