@@ -1,6 +1,7 @@
 # Detailed route of the hold ECO
 
 source $::env(SCRIPTS_DIR)/load.tcl
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(RESULTS_DIR)/5_4_eco_placed.odb
 source $::env(PLATFORM_DIR)/setRC.tcl
 set block [ord::get_db_block]

@@ -172,3 +172,24 @@ every cell edge                                    322 nets found in 19 s, every
 Both runs were limited to one pass (``-droute_end_iter 1``), and the second was killed by the kernel at 32.6 GB
 after that pass, beside the detailed route of the next clean run. Later passes, whose workers sit on other cell
 edges, were not run outside the clean run.
+
+In the clean run of 52acca5
+---------------------------
+
+``make signoff NUM_CORES=8 FLOW_CPUS=0-7`` on a fresh clone of 52acca5 repeated the run of 7bc8a91 up to the
+routed database (108 hold buffers at global route, the same violation counts pass by pass in detailed route, 0 at
+the end). Before the ECO stage began, the clone was moved to 95fba47, which changes only the ECO's scripts, its
+settings in flow/config.mk and this record, so that the stage carried the clock pads (runs/cts_structure.rst) and
+every cell edge.
+
+The repair session read FF hold at +4.1 ps and SS setup at +76.9 ps, placed 19 clock pads, and the hold repair then
+left FF hold at +15.0 ps and SS setup at +76.9 ps, with 98 cells added. 188 nets were touched and 322 more lost their
+wires on cell edges. The route passed 10% and 20% of its first pass with no violation and no DRT-1231, and then read
+1,137,219 violations at 30% and 2,501,669 at 80% (38 GB), the picture of the whole block routed again over its own
+wires. It was stopped.
+
+The cause is the session, not the guides in the database: the repair session's global router still held every
+net's route after ``global_route -end_incremental``, and the detailed router takes those, so clearing the database's
+guides changed nothing. The route of the 34 edge nets above, in a session without a global route, gave 641
+violations at 30%. Since b72bea0 the repair session writes 5_4_eco_placed.odb, and flow/eco_route.tcl routes it in a
+session of its own, after checking that every net without a wire has a guide.
