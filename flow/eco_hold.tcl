@@ -184,7 +184,5 @@ if { [llength $changed] } {
   }
 }
 
-# The detailed route runs in a session of its own (flow/eco_route.tcl). In this one the global router still holds
-# every net's route, which the detailed router takes as guides over the wires already there: the route of the run of
-# 52acca5 reached 2.5 million violations at 80% of its first pass.
+# The detailed route runs in a session of its own (flow/eco_route.tcl), so that it can start again without the repair.
 write_db $::env(RESULTS_DIR)/5_4_eco_placed.odb

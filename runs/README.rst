@@ -40,10 +40,14 @@ hold_size          ff18529    scan order after the tree   .                  .  
                               (clean tree database)
 signoff_890aba8    890aba8    both, routed with SPEF      339.5, 82.1 ps     304.7, 51.1 ps     26.0 ps      1,493
 signoff_7bc8a91    7bc8a91    the same, scan order fixed  339.9, 83.9 ps     306.5, 52.6 ps     25.5 ps      1,494
+eco_clock          95fba47    19 pads on the routed       modelled: SRAM     unchanged          16.9 ps      79 more
+                              block (ECO session)         pins from 274.7                       (modelled)
 =================  =========  ==========================  =================  =================  ===========  ============
 
-The last two rows' tree figures are from the routed database with its SPEF, and their hold buffers are those of the
-tree and global route together.
+The two sign-off rows' tree figures are from the routed database with its SPEF, and their hold buffers are those of
+the tree and global route together. The eco_clock row is the ECO session's model on the routed database of 7bc8a91
+and of the clean run of 52acca5, which repeats it (runs/cts_structure.rst); its route did not finish
+(runs/eco_hold.rst), so it has no routed figure.
 
 Records: synth_depth32.rst, place_ci.rst, ci_1cff205.rst, cts_tree.rst, route_first.rst, signoff_first.rst,
 cts_balance.rst, cts_insertion.rst, ir_feed.rst, signoff_clean.rst, cts_structure.rst, hold_size.rst, ir_grid.rst,

@@ -160,5 +160,6 @@ pads                                  sinks
 ====================================  ===================================================
 
 The modelled worst pair went from 25.5 to 16.9 ps, and the hold repair that follows took the new hold misses. The
-routed result is in the sign-off record of the run that carried it.
+clean run of 52acca5 made the same 19 pads, but its ECO route did not finish (runs/eco_hold.rst), so the pads have
+no routed result yet, and the skew and cfg_clk rows stay pending.
 

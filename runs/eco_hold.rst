@@ -188,8 +188,18 @@ wires on cell edges. The route passed 10% and 20% of its first pass with no viol
 1,137,219 violations at 30% and 2,501,669 at 80% (38 GB), the picture of the whole block routed again over its own
 wires. It was stopped.
 
-The cause is the session, not the guides in the database: the repair session's global router still held every
-net's route after ``global_route -end_incremental``, and the detailed router takes those, so clearing the database's
-guides changed nothing. The route of the 34 edge nets above, in a session without a global route, gave 641
-violations at 30%. Since b72bea0 the repair session writes 5_4_eco_placed.odb, and flow/eco_route.tcl routes it in a
-session of its own, after checking that every net without a wire has a guide.
+The first guess was the session: the repair session's global router still holds every net's route after
+``global_route -end_incremental``. Since b72bea0 the repair session writes 5_4_eco_placed.odb, and
+flow/eco_route.tcl routes it in a session of its own, after checking that every net without a wire has a guide.
+That route read 510 nets to route and 16,710 guides, passed 10% and 20% with no violation, and read the same
+1,137,219 violations at 30%, so the guess was wrong, and the route was stopped.
+
+The cause is still open. The re-entry run above, on the same routed database with 34 edge nets rerouted and no
+ECO, read 641 violations at 30%. The two differ in the ECO's 98 new cells and their legalization, its 188 touched
+nets, and 288 more edge nets, among them scan-enable nets of up to 118 pins; the last markers before 30% name
+scan-enable nets (net10474, net10733, net10885). The next step is to route each difference apart on this database,
+at one pass each: the 34 first-pass edge nets with the ECO's cells, then all 322 edge nets without them. The
+separate route session stays, since it lets the route start again without the repair.
+
+The clean run of 52acca5 therefore ends at the ECO, and no sign-off run followed it. Its routed database before the
+ECO repeats that of 7bc8a91 pass for pass, whose sign-off is in runs/signoff_7bc8a91.rst.

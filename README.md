@@ -9,11 +9,12 @@ level, `handaxe_pce`, in ASAP7 with nine SRAM macros, three functional clocks pl
 shift, capture).
 
 It is not signed off. The last sign-off run is that of commit 7bc8a91 (runs/signoff_7bc8a91.rst), on its routed
-database before the hold ECO, whose detailed route stopped on a pin without access (DRT-1231). Setup and hold are met
-in every mode at SS, TT and FF, static IR is 1.6% per rail, DRC, LVS and routing are clean, every scan chain
-shifts, and the clock insertion targets are met. Open are the hold ECO's route, the core_clk skew with the SRAM pins
-at 83.9 ps against 80, the cfg_clk match at 25.5 ps against 20, and the netlist-to-RTL proof on one tied-low bit (a
-fault of the proof), listed in signoff/pending.
+database before the hold ECO. Setup and hold are met in every mode at SS, TT and FF, static IR is 1.6% per rail, DRC,
+LVS and routing are clean, every scan chain shifts, and the clock insertion targets are met. Open are the hold ECO's
+route, the core_clk skew with the SRAM pins at 83.9 ps against 80, the cfg_clk match at 25.5 ps against 20, and the
+netlist-to-RTL proof on one tied-low bit (a fault of the proof), listed in signoff/pending. The clean run of 52acca5
+repeated that routed database pass for pass; its ECO, which now also pads the early clock sinks, did not finish its
+detailed route (runs/eco_hold.rst).
 
 ![routed layout](runs/routed.png)
 
@@ -88,7 +89,7 @@ Sign-off
 --------
 
 `make signoff` rebuilds the layout from a clean checkout to GDS (synthesis, floorplan, placement, clock tree, global
-and detailed route, the hold ECO of flow/eco_hold.tcl on the routed database, fill), then runs `signoff run signoff/handaxe_pce.toml` and every own check on the result. No step
+and detailed route, the hold ECO on the routed database, fill), then runs `signoff run signoff/handaxe_pce.toml` and every own check on the result. No step
 stops the others, and the status of each is printed at the end. `NUM_CORES` and `FLOW_CPUS` set the flow's threads and
 cores. The own checks cover the targets that the command does not measure:
 
@@ -102,8 +103,9 @@ cores. The own checks cover the targets that the command does not measure:
 | scripts/xcheck.py | no control output unknown after reset, four-state, on the RTL and on the netlists | `xcheck`, `xcheck-final` |
 | scripts/check_views.tcl | the abstract and Liberty in a small top: routed to and across, timed against flat timing at SS and FF | `handoff-checked` |
 
-The hold ECO's detailed route stopped on DRT-1231 in the run of 7bc8a91, and since commit de9507a the stage then
-ends with the pins named, so `make signoff` stops at `gds` until that is solved (signoff/pending, runs/eco_hold.rst).
+The hold ECO (flow/eco_hold.tcl, with the clock pads of flow/eco_clock.tcl, and its route in flow/eco_route.tcl)
+does not yet finish its detailed route: in the clean run of 52acca5 the first pass read over a million violations
+at 30%, so `make signoff` stops at `gds` until that is solved (signoff/pending, runs/eco_hold.rst).
 
 Each of the own checks was seen to fail on a damaged input. The IR feed points in the sign-off configuration come from
 `scripts/feed_points.py` and follow the floorplan, so they are regenerated when the outline changes.
