@@ -197,9 +197,11 @@ That route read 510 nets to route and 16,710 guides, passed 10% and 20% with no 
 The cause is still open. The re-entry run above, on the same routed database with 34 edge nets rerouted and no
 ECO, read 641 violations at 30%. The two differ in the ECO's 98 new cells and their legalization, its 188 touched
 nets, and 288 more edge nets, among them scan-enable nets of up to 118 pins; the last markers before 30% name
-scan-enable nets (net10474, net10733, net10885). The next step is to route each difference apart on this database,
-at one pass each: the 34 first-pass edge nets with the ECO's cells, then all 322 edge nets without them. The
-separate route session stays, since it lets the route start again without the repair.
+scan-enable nets (net10474, net10733, net10885). One of them was then routed apart: all 322 edge nets rerouted
+on the routed database without the ECO (one pass) read 1,305 violations at 30%, so the edge nets are not the cause,
+and what remains is the ECO's cells, their legalization and the 188 touched nets. The next step is to route those
+apart, for instance the hold buffers without the clock pads. The separate route session stays, since it lets the
+route start again without the repair.
 
 The clean run of 52acca5 therefore ends at the ECO, and no sign-off run followed it. Its routed database before the
 ECO repeats that of 7bc8a91 pass for pass, whose sign-off is in runs/signoff_7bc8a91.rst.
