@@ -198,7 +198,8 @@ The cause is still open. The re-entry run above, on the same routed database wit
 ECO, read 641 violations at 30%. The two differ in the ECO's 98 new cells and their legalization, its 188 touched
 nets, and 288 more edge nets, among them scan-enable nets of up to 118 pins; the last markers before 30% name
 scan-enable nets (net10474, net10733, net10885). One of them was then routed apart: all 322 edge nets rerouted
-on the routed database without the ECO (one pass) read 1,305 violations at 30%, so the edge nets are not the cause,
+on the routed database without the ECO (one pass) read 1,305 violations at 30% and ended the pass with 3,557 and
+no DRT-1231, so the edge nets are not the cause,
 and what remains is the ECO's cells, their legalization and the 188 touched nets. The next step is to route those
 apart, for instance the hold buffers without the clock pads. The separate route session stays, since it lets the
 route start again without the repair.
