@@ -79,14 +79,10 @@ proc destroy_wire { net } {
 }
 
 # Extracted parasitics
-# setRC.tcl gives the cuts their resistance, so this is the SPEF of the final report and of sign-off. Each corner
-# reads it on its own: read once, the fast corner's hold came out 6 ps off.
-set spef $::env(RESULTS_DIR)/5_4_eco_hold.spef
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $spef
+# Written by flow/eco_extract.tcl from the same database. Each corner reads them on its own: read once, the fast
+# corner's hold came out 6 ps off.
 foreach corner $::env(CORNERS) {
-  read_spef -corner $corner $spef
+  read_spef -corner $corner $::env(RESULTS_DIR)/5_4_eco_hold.spef
 }
 
 # Functional constraints
@@ -170,8 +166,7 @@ if { [llength $changed] } {
   # The incremental route stopped on overflow with the new buffers' nets (GRT-0116), which the detailed router is left
   # to clear.
   global_route -end_incremental -allow_congestion -congestion_report_file $::env(REPORTS_DIR)/congestion_eco_hold.rpt
-  # The router routes every net that has a guide, over the wires already there: with all guides kept it started the
-  # whole block again (1.1 million violations and 37 GB at 30% of the first pass). Only the nets above keep theirs.
+  # The router routes every net that has a guide, over the wires already there, so only the nets above keep theirs.
   foreach net [$block getNets] {
     if { ![dict exists $touched [$net getName]] && ![dict exists $boundary [$net getName]] } {
       $net clearGuides

@@ -34,8 +34,7 @@ if { $guided } {
     utl::info FLW 42 "[expr { $available / 1048576 }] GB available, waiting for $::env(ECO_ROUTE_MEMORY_GB)"
     after 60000
   }
-  # Should DRT-1231 still come, a second route in the same session restarts the whole block (1.15 million violations
-  # and 38 GB at 40% of the first pass), so the stage stops and names the pins.
+  # Should DRT-1231 still come, the stage stops and names the pins.
   utl::teeStringBegin
   set failed [catch { detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_hold_drc.rpt \
     -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1 } message]
