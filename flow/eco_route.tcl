@@ -37,12 +37,16 @@ if { $guided } {
   # Should DRT-1231 still come, the stage stops and names the pins.
   utl::teeStringBegin
   set failed [catch { detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_hold_drc.rpt \
-    -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1 } message]
+    -droute_end_iter $::env(ECO_ROUTE_END_ITERATION) -verbose 1 } message]
   set output [utl::teeStringEnd]
   if { $failed } {
     set pins [lmap {match pin} [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $output] { set pin }]
     error "detailed route stopped ($message)[expr { [llength $pins] ? " on [join $pins {, }]" : "" }]"
   }
+  set report [open $::env(REPORTS_DIR)/5_4_eco_hold_drc.rpt]
+  set markers [regexp -all {violation type:} [read $report]]
+  close $report
+  utl::info FLW 51 "$markers violations left by the detailed route"
 }
 check_antennas -report_file $::env(REPORTS_DIR)/5_4_eco_hold_antennas.log
 if { ![design_is_routed] } {

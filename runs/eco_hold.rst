@@ -206,3 +206,29 @@ route start again without the repair.
 
 The clean run of 52acca5 therefore ends at the ECO, and no sign-off run followed it. Its routed database before the
 ECO repeats that of 7bc8a91 pass for pass, whose sign-off is in runs/signoff_7bc8a91.rst.
+
+The extractor rewrites the wires
+--------------------------------
+
+The markers before 30% were tiny M2 boxes (18 by 36 nm) on nets that the ECO did not touch, such as net10470 at
+(9.61, 57.19) um, where no new cell stands. Every wire of 5_4_eco_placed.odb was then decoded and compared with
+5_2_route.odb: all 78,092 wires differed. The routed database stores each wire as the router's segments, vias and
+patch rectangles; the ECO database held each as one tree from pin to pin, with no patch rectangle left. A session
+that reads 5_2_route.odb and runs ``extract_parasitics`` alone gives the same rewrite on the first net checked
+(_000007_), and one that runs the incremental global route alone leaves the wire as it was. The extractor orders
+each net's wires into a tree before it extracts them, and the ECO session wrote its database after that. Without
+the patches, the router's markers fall on untouched nets all over the block. The earlier figures of about 1.1 million violations at 30%, with all guides kept and in the second
+route after DRT-1231, came from sessions that had extracted the block as well.
+
+Since cfdf7e2 the stage extracts in a session of its own that writes only the SPEF (flow/eco_extract.tcl), and the
+repair session reads that SPEF. The final report's extraction comes after its database is written, so sign-off's
+database is not affected. On the routed database of the clean run of 52acca5:
+
+===============================================  =====================  =====================
+5_4_eco_placed.odb against 5_2_route.odb          before cfdf7e2         cfdf7e2
+===============================================  =====================  =====================
+wires identical                                   0 of 78,092            77,680 of 77,680
+wires removed for the route                       —                      412
+ECO cells, FF hold, SS setup                      98, +15.0, +76.9 ps    98, +15.0, +76.9 ps
+first pass at 30%                                 1,137,219 violations   1,555 violations
+===============================================  =====================  =====================
