@@ -111,7 +111,7 @@ export ECO_SDC = $(PROJECT_ROOT)/constraints/handaxe_pce_func.sdc
 export ECO_HOLD_MARGIN = 5
 export ECO_PORT_HOLD_MARGIN = 15
 export ECO_ROUTE_MEMORY_GB = 28
-# Two passes: in the run of 52acca5 the third and later passes held about 1,300 spacing markers on M1 and M2, at 11 to
+# Passes 0 to 2: in the run of 52acca5 the passes after them held about 1,300 spacing markers on M1 and M2, at 11 to
 # 15 minutes a pass. Sign-off's DRC judges what is left.
 export ECO_ROUTE_END_ITERATION = 2
 export ECO_SKEW_GUARD = 12

@@ -232,3 +232,22 @@ wires removed for the route                       —                      412
 ECO cells, FF hold, SS setup                      98, +15.0, +76.9 ps    98, +15.0, +76.9 ps
 first pass at 30%                                 1,137,219 violations   1,555 violations
 ===============================================  =====================  =====================
+
+The route with cfdf7e2 let every pass run, and it did not converge: 5,135 violations after pass 0, then 1,517,
+1,438, 1,280 and 1,270 after pass 4, all but a few of them metal spacing on M1 and M2, at 11 to 25 minutes a pass
+and 31 to 33 GB. It was stopped in pass 5. Since f625a45 the route ends after pass 2
+(``ECO_ROUTE_END_ITERATION``), and the stage reports what is left (FLW-51). The same database routed that way
+left 1,438 violations in 5_4_eco_hold_drc.rpt, sorted here against the wires of 5_2_route.odb:
+
+=============================================================  ==========
+markers of the ECO route, after pass 2                          count
+=============================================================  ==========
+spacing between an untouched net and VSS or VDD, M1 and M2      1,063
+spacing between untouched nets or an old cell, M1 and M2        205
+any marker with a rerouted or new net                           170
+=============================================================  ==========
+
+The untouched nets' wires are those of the routed database, shape for shape, where the router ended with no
+violation, and no new cell is among the markers' sources. The router reads them back as violations that it cannot
+clear, since those nets have no guide. Sign-off's DRC on the GDS decides what they are (runs/signoff_f625a45.rst).
+The 170 markers on rerouted nets were not looked at one by one.
