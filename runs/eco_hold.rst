@@ -249,5 +249,5 @@ any marker with a rerouted or new net                           170
 
 The untouched nets' wires are those of the routed database, shape for shape, where the router ended with no
 violation, and no new cell is among the markers' sources. The router reports them when it reads those wires
-back, and since those nets have no guide it does not reroute them. Sign-off's DRC on the GDS decides what they are (runs/signoff_f625a45.rst).
-The 170 markers on rerouted nets were not looked at one by one.
+back, and since those nets have no guide it does not reroute them. Sign-off's DRC on the GDS decides what they
+are (runs/signoff_f625a45.rst). The 170 markers on rerouted nets were not looked at one by one.
