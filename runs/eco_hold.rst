@@ -216,9 +216,10 @@ The markers before 30% were tiny M2 boxes (18 by 36 nm) on nets that the ECO did
 patch rectangles; the ECO database held each as one tree from pin to pin, with no patch rectangle left. A session
 that reads 5_2_route.odb and runs ``extract_parasitics`` alone gives the same rewrite on the first net checked
 (_000007_), and one that runs the incremental global route alone leaves the wire as it was. The extractor orders
-each net's wires into a tree before it extracts them, and the ECO session wrote its database after that. Without
-the patches, the router's markers fall on untouched nets all over the block. The earlier figures of about 1.1 million violations at 30%, with all guides kept and in the second
-route after DRT-1231, came from sessions that had extracted the block as well.
+each net's wires into a tree before it extracts them, and the ECO session wrote its database after that. Without the
+patches, the router's markers fall on untouched nets all over the block. The earlier figures of about 1.1 million
+violations at 30%, with all guides kept and in the second route after DRT-1231, came from sessions that had
+extracted the block as well.
 
 Since cfdf7e2 the stage extracts in a session of its own that writes only the SPEF (flow/eco_extract.tcl), and the
 repair session reads that SPEF. The final report's extraction comes after its database is written, so sign-off's
