@@ -12,9 +12,10 @@ It is not signed off. The last sign-off run is that of commit 7bc8a91 (runs/sign
 database before the hold ECO. Setup and hold are met in every mode at SS, TT and FF, static IR is 1.6% per rail, DRC,
 LVS and routing are clean, every scan chain shifts, and the clock insertion targets are met. Open are the hold ECO's
 route, the core_clk skew with the SRAM pins at 83.9 ps against 80, the cfg_clk match at 25.5 ps against 20, and the
-netlist-to-RTL proof on one tied-low bit (a fault of the proof), listed in signoff/pending. The clean run of 52acca5
-repeated that routed database pass for pass; its ECO, which now also pads the early clock sinks, did not finish its
-detailed route (runs/eco_hold.rst).
+netlist-to-RTL proof on one tied-low bit (a fault of the proof), listed in signoff/pending. The ECO run of f625a45
+(runs/signoff_f625a45.rst) routed the ECO for the first time: its clock pads bring the core_clk skew to 72.1 ps and
+its hold repair FF hold to +15.0 ps, but its route, ended after pass 2, leaves 9 shorts on rerouted port nets, and
+its pair pads move the cfg_clk match to 31.0 ps.
 
 ![routed layout](runs/routed.png)
 
