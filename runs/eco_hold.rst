@@ -204,8 +204,9 @@ and what remains is the ECO's cells, their legalization and the 188 touched nets
 apart, for instance the hold buffers without the clock pads. The separate route session stays, since it lets the
 route start again without the repair.
 
-The clean run of 52acca5 therefore ends at the ECO, and no sign-off run followed it. Its routed database before the
-ECO repeats that of 7bc8a91 pass for pass, whose sign-off is in runs/signoff_7bc8a91.rst.
+The clean run of 52acca5 therefore stopped at the ECO. Its routed database before the ECO repeats that of 7bc8a91
+pass for pass, whose sign-off is in runs/signoff_7bc8a91.rst. The section below found the cause, and the ECO run of
+f625a45 (runs/signoff_f625a45.rst) finished on that database.
 
 The extractor rewrites the wires
 --------------------------------
