@@ -44,7 +44,7 @@ Targets against measured results
 | outline | 1.25 times as tall as wide, die at most 39,000 um2 | 1.25, 38,832 um2 | runs/signoff_7bc8a91.rst |
 | mutants caught | 85% of 30, 70% of 20 in control | 97% (29 of 30), 100% (20 of 20); survivor 21 has no legal test at the ports | runs/signoff_7bc8a91.rst |
 | RTL coverage | 90% lines and branches | pass; the one uncovered branch is xlat's unreachable state default | runs/signoff_7bc8a91.rst |
-| CI | about 20 minutes | 1,379 s (23 min) for commit 7bc8a91; 2,030 s for 95fba47 beside a detailed route | .ci/run on a clean checkout |
+| CI | about 20 minutes | 1,379 s (23 min) for commit 7bc8a91; 2,057 s for 6057500 beside a detailed route | .ci/run on a clean checkout |
 
 Every routed figure comes from the sign-off run of commit 7bc8a91, on its routed database before the hold ECO.
 
