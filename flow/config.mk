@@ -116,3 +116,5 @@ export ECO_ROUTE_MEMORY_GB = 28
 export ECO_ROUTE_END_ITERATION = 4
 export ECO_SKEW_GUARD = 12
 export ECO_MATCH_LIMIT = 17
+# Pad rounds, each on the latencies as timed with the pads before it
+export ECO_PAD_ROUNDS = 3

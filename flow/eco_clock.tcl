@@ -2,9 +2,7 @@
 # The tree step balances on the placement estimate. Once routed, the early SRAM branches and a few cfg_clk registers
 # and their core_clk partners fall outside the specification's skew limits (runs/cts_structure.rst), so each early
 # sink gets buffers of its own in front of its clock pin here.
-# Every decision is taken on the latencies of the extracted block with CLOCK_PAD_DELAY a pad. Once a pin moves to a
-# pad, its old net loses its extracted parasitics in this session, and the timer would see that net's other sinks
-# early.
+# Every decision is taken on the latencies of the extracted block with CLOCK_PAD_DELAY a pad, before any pad goes in.
 
 set pad_master [[ord::get_db] findMaster $::env(CTS_BUF_LIST)]
 set pad_delay $::env(CLOCK_PAD_DELAY)
@@ -60,7 +58,7 @@ set pairs {}
 foreach {from to} {cfg_clk core_clk core_clk cfg_clk} {
   foreach side {max min} {
     foreach end [find_timing_paths -from [get_clocks $from] -to [get_clocks $to] -path_delay $side \
-        -group_path_count 100000 -endpoint_path_count 1] {
+        -group_path_count 1000000 -endpoint_path_count 1000 -unique_paths_to_endpoint] {
       set ends {}
       foreach point [list [get_property $end startpoint] [get_property $end endpoint]] {
         if { [sta::object_type $point] ne "Pin" } {
@@ -102,6 +100,8 @@ foreach pin $sram_pins {
 }
 
 # cfg_clk registers and their core_clk partners
+# Every start register of an end counts: a read mux's end pairs with each register that it selects, and a pad
+# chosen against one of them alone left the end 31.0 ps from another (ECO run of f625a45).
 # Each pair's latency difference ends within ECO_MATCH_LIMIT. The earlier register of the worst pair gets a pad,
 # together with the early partner of any of its pairs that the pad would push out of the limit, when no pair of
 # theirs then leaves the limit.
@@ -126,57 +126,100 @@ proc pairs_outside { pins } {
   }
   return $outside
 }
-set limit $::env(ECO_MATCH_LIMIT)
-set refused {}
-while { 1 } {
-  set worst ""
-  set worst_difference 0
-  foreach pair $pairs {
-    set difference [pair_difference $pair]
-    if { abs($difference) > $limit && abs($difference) > abs($worst_difference) && $pair ni $refused } {
-      set worst $pair
-      set worst_difference $difference
+proc match_pairs {} {
+  set limit $::env(ECO_MATCH_LIMIT)
+  set refused {}
+  while { 1 } {
+    set worst ""
+    set worst_difference 0
+    foreach pair $::pairs {
+      set difference [pair_difference $pair]
+      if { abs($difference) > $limit && abs($difference) > abs($worst_difference) && $pair ni $refused } {
+        set worst $pair
+        set worst_difference $difference
+      }
     }
-  }
-  if { $worst eq "" } {
-    break
-  }
-  lassign $worst cfg core
-  set moved [list [expr { $worst_difference > 0 ? $cfg : $core }]]
-  shift_latency $moved $pad_delay
-  foreach pair [pairs_outside $moved] {
-    set other [lindex $pair [expr { [lindex $pair 0] in $moved }]]
-    if { $other ni $moved } {
-      lappend moved $other
-      shift_latency [list $other] $pad_delay
+    if { $worst eq "" } {
+      return
     }
-  }
-  set outside [pairs_outside $moved]
-  set names [join [lmap pin $moved { get_full_name $pin }] ", "]
-  if { [llength $outside] } {
-    set pair [lindex $outside 0]
-    utl::info FLW 47 [format "%s: no pad, %s to %s would read %.1f ps" $names [get_full_name [lindex $pair 0]] \
-      [get_full_name [lindex $pair 1]] [pair_difference $pair]]
-    shift_latency $moved -$pad_delay
-    lappend refused $worst
-  } else {
-    foreach pin $moved {
-      dict incr pads $pin
+    lassign $worst cfg core
+    set moved [list [expr { $worst_difference > 0 ? $cfg : $core }]]
+    shift_latency $moved $::pad_delay
+    foreach pair [pairs_outside $moved] {
+      set other [lindex $pair [expr { [lindex $pair 0] in $moved }]]
+      if { $other ni $moved } {
+        lappend moved $other
+        shift_latency [list $other] $::pad_delay
+      }
     }
-    utl::info FLW 48 [format "%s: pad, pair difference %.1f to %.1f ps" $names $worst_difference \
-      [pair_difference $worst]]
+    set outside [pairs_outside $moved]
+    set names [join [lmap pin $moved { get_full_name $pin }] ", "]
+    if { [llength $outside] } {
+      set pair [lindex $outside 0]
+      utl::info FLW 47 [format "%s: no pad, %s to %s would read %.1f ps" $names [get_full_name [lindex $pair 0]] \
+        [get_full_name [lindex $pair 1]] [pair_difference $pair]]
+      shift_latency $moved -$::pad_delay
+      lappend refused $worst
+    } else {
+      foreach pin $moved {
+        dict incr ::pads $pin
+      }
+      utl::info FLW 48 [format "%s: pad, pair difference %.1f to %.1f ps" $names $worst_difference \
+        [pair_difference $worst]]
+    }
   }
 }
-set worst_difference 0
-foreach pair $pairs {
-  set worst_difference [expr { max($worst_difference, abs([pair_difference $pair])) }]
+proc worst_pair_difference {} {
+  set worst 0
+  foreach pair $::pairs {
+    set worst [expr { max($worst, abs([pair_difference $pair])) }]
+  }
+  return $worst
 }
 
-# Pads
-dict for {pin count} $pads {
-  for { set index 0 } { $index < $count } { incr index } {
-    insert_clock_pad $pin
+# Rounds of pads
+# A pad's delay depends on its load and on the wire that it leaves on the old net, so each round after the first
+# starts from the latencies as timed with the pads before it.
+# The moved pins' old nets lose their extracted parasitics with the pads, which put those nets' sinks 15 ps early and
+# let the hold repair pass an SRAM input that sign-off failed (ECO run of f625a45). Read again, each old net keeps its
+# extracted wire, and the pads' own short nets have none. STA-1651 names each moved pin.
+set round 1
+while { 1 } {
+  match_pairs
+  utl::info FLW 49 [format "round %d: %d clock pads, %d cfg_clk and core_clk pairs, worst difference %.1f ps planned" \
+    $round [tcl::mathop::+ 0 {*}[dict values $pads]] [llength $pairs] [worst_pair_difference]]
+  dict for {pin count} $pads {
+    for { set index 0 } { $index < $count } { incr index } {
+      insert_clock_pad $pin
+    }
+  }
+  if { [dict size $pads] } {
+    foreach corner $::env(CORNERS) {
+      read_spef -corner $corner $::env(RESULTS_DIR)/5_4_eco_hold.spef
+    }
+  }
+  foreach pair $pairs {
+    foreach pin $pair {
+      dict set latency $pin [get_property $pin arrival_max_rise]
+    }
+  }
+  set worst_difference [worst_pair_difference]
+  utl::info FLW 52 [format "round %d: worst pair difference %.1f ps as timed with the pads" $round $worst_difference]
+  if { ![dict size $pads] || $worst_difference <= $::env(ECO_MATCH_LIMIT) || $round == $::env(ECO_PAD_ROUNDS) } {
+    break
+  }
+  set pads [dict create]
+  incr round
+}
+set earliest [dict create]
+foreach pin $sram_pins {
+  set clock [functional_clock $pin]
+  if { $clock in {core_clk mc_clk} } {
+    set arrival [get_property $pin arrival_max_rise]
+    if { ![dict exists $earliest $clock] || $arrival < [dict get $earliest $clock] } {
+      dict set earliest $clock $arrival
+    }
   }
 }
-utl::info FLW 49 [format "%d clock pads, %d cfg_clk and core_clk pairs, worst difference %.1f ps with the pads" \
-  $::eco_pads [llength $pairs] $worst_difference]
+utl::info FLW 53 [format "%d clock pads; earliest SRAM pin as timed: %s" $::eco_pads \
+  [join [lmap {clock arrival} $earliest { format "%s %.1f ps" $clock $arrival }] ", "]]

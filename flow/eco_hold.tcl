@@ -95,8 +95,9 @@ set_propagated_clock [all_clocks]
 report_slack
 
 # Routing setup of the global route stage
+# Its hook would read the flow's constraints over the functional ones, so only the layer adjustments come here.
 source $::env(FASTROUTE_TCL)
-source $::env(PRE_GLOBAL_ROUTE_TCL)
+source $::env(PROJECT_ROOT)/flow/global_route_layers.tcl
 global_route -start_incremental
 
 # Hold buffers
