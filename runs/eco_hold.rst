@@ -253,3 +253,44 @@ The untouched nets' wires are those of the routed database, shape for shape, whe
 violation, and no new cell is among the markers' sources. The router reports them when it reads those wires
 back, and since those nets have no guide it does not reroute them. Sign-off's DRC on the GDS decides what they
 are (runs/signoff_f625a45.rst). The 170 markers on rerouted nets were not looked at one by one.
+
+Pads against every start, and parasitics after the pads
+-------------------------------------------------------
+
+The ECO run of f625a45 met FF hold by +0.4 ps at u_desc_queue.u_ram.u_ram_low/wd_in[98], where its repair session
+had left +15.0 ps at the ports and at least the 5 ps margin elsewhere, and its cfg_clk match read 31.0 ps where the
+session had planned 16.9 (runs/signoff_f625a45.rst). A session on the routed database of the clean run of 52acca5,
+with the scripts of f625a45, read the SRAM input and its clock pin before the pads, after them, and after the SPEF
+was read again:
+
+=============================================  ==============  ==============  ==================
+u_desc_queue.u_ram.u_ram_low                   before pads     after the pad   SPEF read again
+=============================================  ==============  ==============  ==================
+clk, latest arrival (SS)                       256.0 ps        274.7 ps        289.7 ps
+wd_in[98], FF hold slack                       +17.1 ps        +5.4 ps         -1.3 ps
+=============================================  ==============  ==============  ==================
+
+A pad disconnects the pin from its tap net, and the timer then drops that net's extracted parasitics, so the
+repair saw every sink of the tap net 15 ps early and passed the SRAM input. The pairs had a second fault: each end
+was paired with the start of its worst path alone, and u_cfg.s_axil_rdata[1], the end of a read mux, then read
+31.0 ps from u_xlat.miss_page[1], which the pads had not seen. A third was found on reading the session: the global
+route hook, sourced for its layer adjustments, read the flow's constraints over the functional ones.
+
+Since b0c6725 the pads pair every start register of an end, the session reads the SPEF again after each round of
+pads, a second round starts from the latencies as timed with the first round's pads, and the session takes only the
+layer adjustments from the hook (flow/global_route_layers.tcl). The same routed database, in the repair session:
+
+=============================================  ==========================  ==========================
+repair session, clean run of 52acca5            f625a45                     b0c6725
+=============================================  ==========================  ==========================
+cfg_clk and core_clk pairs                      80                          100
+clock pads                                      19                          27 (26, then 1)
+worst pair, planned                             16.9 ps                     16.9 ps
+worst pair, as timed with the pads              not timed                   19.6 ps, then 16.9 ps
+earliest SRAM pin as timed (SS)                 not timed                   core_clk 284.9, mc_clk 253.8 ps
+cells added or resized                          98                          237
+nets rerouted (ECO, cell edge)                  188, 322                    461, 322
+=============================================  ==========================  ==========================
+
+How the 139 further cells divide between the SRAM inputs that the parasitics now show and the functional
+constraints was not measured.

@@ -14,7 +14,7 @@ LVS and routing are clean, every scan chain shifts, and the clock insertion targ
 route, the core_clk skew with the SRAM pins at 83.9 ps against 80, the cfg_clk match at 25.5 ps against 20, and the
 netlist-to-RTL proof on one tied-low bit (a fault of the proof), listed in signoff/pending. The ECO run of f625a45
 (runs/signoff_f625a45.rst) routed the ECO for the first time: its clock pads bring the core_clk skew to 72.1 ps and
-its hold repair FF hold to +15.0 ps, but its route, ended after pass 2, leaves 9 shorts on rerouted port nets, and
+FF hold is met by +0.4 ps, but its route, ended after pass 2, leaves 9 shorts on rerouted port nets, and
 its pair pads move the cfg_clk match to 31.0 ps.
 
 ![routed layout](runs/routed.png)
@@ -104,9 +104,9 @@ cores. The own checks cover the targets that the command does not measure:
 | scripts/xcheck.py | no control output unknown after reset, four-state, on the RTL and on the netlists | `xcheck`, `xcheck-final` |
 | scripts/check_views.tcl | the abstract and Liberty in a small top: routed to and across, timed against flat timing at SS and FF | `handoff-checked` |
 
-The hold ECO (flow/eco_hold.tcl, with the clock pads of flow/eco_clock.tcl, and its route in flow/eco_route.tcl)
-does not yet finish its detailed route: in the clean run of 52acca5 the first pass read over a million violations
-at 30%, so `make signoff` stops at `gds` until that is solved (signoff/pending, runs/eco_hold.rst).
+The hold ECO runs on the routed database: extraction in a session of its own (flow/eco_extract.tcl), clock pads and
+hold repair (flow/eco_hold.tcl, flow/eco_clock.tcl), then a detailed route of the changed nets for at most five
+passes (flow/eco_route.tcl). Its causes, fixes and figures are in runs/eco_hold.rst.
 
 Each of the own checks was seen to fail on a damaged input. The IR feed points in the sign-off configuration come from
 `scripts/feed_points.py` and follow the floorplan, so they are regenerated when the outline changes.
