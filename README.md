@@ -8,14 +8,14 @@ through the block and is checked against the regions in flight in one 900 MHz co
 level, `handaxe_pce`, in ASAP7 with nine SRAM macros, three functional clocks plus scan and three timing modes (func,
 shift, capture).
 
-It is not signed off. The last sign-off run is that of commit 7bc8a91 (runs/signoff_7bc8a91.rst), on its routed
-database before the hold ECO. Setup and hold are met in every mode at SS, TT and FF, static IR is 1.6% per rail, DRC,
-LVS and routing are clean, every scan chain shifts, and the clock insertion targets are met. Open are the hold ECO's
-route, the core_clk skew with the SRAM pins at 83.9 ps against 80, the cfg_clk match at 25.5 ps against 20, and the
-netlist-to-RTL proof on one tied-low bit (a fault of the proof), listed in signoff/pending. The ECO run of f625a45
-(runs/signoff_f625a45.rst) routed the ECO for the first time: its clock pads bring the core_clk skew to 72.1 ps and
-FF hold is met by +0.4 ps, but its route, ended after pass 2, leaves 9 shorts on rerouted port nets, and
-its pair pads move the cfg_clk match to 31.0 ps.
+It is not signed off. The last sign-off run on a clean route is that of commit 7bc8a91 (runs/signoff_7bc8a91.rst),
+on its routed database before the hold ECO. Setup and hold are met in every mode at SS, TT and FF, static IR is 1.6%
+per rail, DRC, LVS and routing are clean, every scan chain shifts, and the clock insertion targets are met. Open are
+the hold ECO's route, the core_clk skew with the SRAM pins at 83.9 ps against 80, the cfg_clk match at 25.5 ps
+against 20, and the netlist-to-RTL proof on one tied-low bit (a fault of the proof), listed in signoff/pending. The
+ECO run of b0c6725 (runs/signoff_b0c6725.rst), on the routed database of the clean run of 52acca5, which repeats
+that of 7bc8a91, meets the core_clk skew (72.2 ps), brings the cfg_clk match to 20.3 ps, passes DRC and meets hold
+by +2.8 ps at FF, but fails routing and LVS on two M2 shorts between rerouted and untouched nets.
 
 ![routed layout](runs/routed.png)
 
@@ -32,8 +32,8 @@ Targets against measured results
 | static IR drop | 3% per rail | 1.63% VDD, 1.57% VSS (from the check's voltage files) | runs/signoff_7bc8a91.rst, runs/ir_grid.rst |
 | DRC, LVS, routing | clean | pass | runs/signoff_7bc8a91.rst |
 | clock insertion at SS | at most 350 ps | core_clk 339.9, mc_clk 306.5, cfg_clk 296.9 ps | runs/signoff_7bc8a91.rst |
-| clock skew with SRAM pins | at most 80 ps | core_clk 83.9 (registers alone 72.2), mc_clk 52.6 ps | runs/signoff_7bc8a91.rst (open) |
-| cfg_clk against core_clk at the registers between them | within 20 ps | up to 25.5 ps, mean 4.1 ps | runs/signoff_7bc8a91.rst (open) |
+| clock skew with SRAM pins | at most 80 ps | core_clk 83.9 (registers alone 72.2), mc_clk 52.6 ps; 72.2 and 52.6 ps after the ECO | runs/signoff_7bc8a91.rst (open), runs/signoff_b0c6725.rst |
+| cfg_clk against core_clk at the registers between them | within 20 ps | up to 25.5 ps, mean 4.1 ps; 20.3 ps, mean 1.4 ps after the ECO | runs/signoff_7bc8a91.rst (open), runs/signoff_b0c6725.rst |
 | OCC pulses, routed, SDF at SS and FF | two a capture, phases at least 45% | 10 of 10 captures, narrowest low 521 ps (core) | runs/signoff_7bc8a91.rst |
 | SLVT share | at most 25% of cells | 13.1% | runs/signoff_7bc8a91.rst |
 | scan shift through every chain | pattern out with length and inversion | 24 of 24 chains, longest 820 flops | runs/signoff_7bc8a91.rst |
@@ -44,7 +44,7 @@ Targets against measured results
 | outline | 1.25 times as tall as wide, die at most 39,000 um2 | 1.25, 38,832 um2 | runs/signoff_7bc8a91.rst |
 | mutants caught | 85% of 30, 70% of 20 in control | 97% (29 of 30), 100% (20 of 20); survivor 21 has no legal test at the ports | runs/signoff_7bc8a91.rst |
 | RTL coverage | 90% lines and branches | pass; the one uncovered branch is xlat's unreachable state default | runs/signoff_7bc8a91.rst |
-| CI | about 20 minutes | 1,379 s (23 min) for commit 7bc8a91; 2,057 s for 6057500 beside a detailed route | .ci/run on a clean checkout |
+| CI | about 20 minutes | 1,379 s (23 min) for commit 7bc8a91; 2,091 s for b0c6725 beside a detailed route | .ci/run on a clean checkout |
 
 Every routed figure comes from the sign-off run of commit 7bc8a91, on its routed database before the hold ECO.
 
@@ -79,8 +79,8 @@ four-state Icarus run and the OCC pulse bench beside the flow through global pla
 flops, placement with stitched chains), then the placed checks in every mode (unconstrained endpoints, unmatched
 constraints, illegal macros, unconnected supplies), the floorplan and scan check, `signoff run --early` on the placed
 database, and the same own checks on deliberately damaged copies, each of which must fail. `.ci/run` on a clean
-checkout of commit 7bc8a91 took 1,379 s, and of commit 95fba47, beside a detailed route on the other eight cores,
-2,030 s (6 of 6 passed).
+checkout of commit 7bc8a91 took 1,379 s, and of commit b0c6725, beside a detailed route on the other eight cores,
+2,091 s (6 of 6 passed).
 
 Other targets: `make model` (both Murphi models, about 70 s; `make -C model unfixed` shows the counterexamples on the
 old rules), `make cases` (regenerates tests/cases from the reference model), `make bench`, `make mutants`, `make
