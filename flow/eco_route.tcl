@@ -24,16 +24,7 @@ foreach net [$block getNets] {
 utl::info FLW 50 "$guided nets to route"
 
 if { $guided } {
-  # A detailed route loads the whole block, so it waits for the memory it needs on a shared machine.
-  set needed [expr { $::env(ECO_ROUTE_MEMORY_GB) * 1024 * 1024 }]
-  while { 1 } {
-    regexp {MemAvailable:\s+(\d+)} [exec cat /proc/meminfo] -> available
-    if { $available >= $needed } {
-      break
-    }
-    utl::info FLW 42 "[expr { $available / 1048576 }] GB available, waiting for $::env(ECO_ROUTE_MEMORY_GB)"
-    after 60000
-  }
+  source $::env(PROJECT_ROOT)/flow/eco_memory.tcl
   # Should DRT-1231 still come, the stage stops and names the pins.
   utl::teeStringBegin
   set failed [catch { detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_hold_drc.rpt \
@@ -48,13 +39,5 @@ if { $guided } {
   close $report
   utl::info FLW 51 "$markers violations left by the detailed route"
 }
-check_antennas -report_file $::env(REPORTS_DIR)/5_4_eco_hold_antennas.log
-if { ![design_is_routed] } {
-  error "the ECO left unrouted nets"
-}
-
-# Fill and supplies
-filler_placement $::env(FILL_CELLS)
-check_placement
-global_connect
-write_db $::env(RESULTS_DIR)/5_4_eco_hold.odb
+set ::eco_stage 5_4_eco_hold
+source $::env(PROJECT_ROOT)/flow/eco_fill.tcl

@@ -50,11 +50,13 @@ eco: route
 	$(MAKE) --no-print-directory do-eco
 
 do-eco:
-	rm -f $(FLOW_RESULTS)/5_4_eco_hold.spef $(FLOW_RESULTS)/5_4_eco_placed.odb $(FLOW_RESULTS)/5_4_eco_hold.odb
+	rm -f $(FLOW_RESULTS)/5_4_eco_hold.spef $(FLOW_RESULTS)/5_4_eco_placed.odb $(FLOW_RESULTS)/5_4_eco_hold.odb \
+	  $(FLOW_RESULTS)/5_6_eco_clean.odb
 	$(ORFS) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_extract
 	$(ORFS) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/eco_hold.tcl RUN_LOG_NAME_STEM=5_4_eco_hold
 	$(ORFS) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/eco_route.tcl RUN_LOG_NAME_STEM=5_5_eco_route
-	cp $(FLOW_RESULTS)/5_4_eco_hold.odb $(FLOW_RESULTS)/5_route.odb
+	$(ORFS) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/eco_clean.tcl RUN_LOG_NAME_STEM=5_6_eco_clean
+	cp $(FLOW_RESULTS)/5_6_eco_clean.odb $(FLOW_RESULTS)/5_route.odb
 
 gds: eco
 	$(ORFS) do-finish
