@@ -13,6 +13,7 @@ signoff_890aba8        890aba8    routed       +82.7 ps         0       +3.8    
 signoff_7bc8a91        7bc8a91    routed       +76.5 ps         0       +4.1     0         0    38,833 (die)
 signoff_f625a45        f625a45    routed, ECO  +76.8 ps         0       +0.4     0         fail 38,833 (die)
 signoff_b0c6725        b0c6725    routed, ECO  +78.0 ps         0       +2.8     0         0    38,833 (die)
+signoff_0bc63db        0bc63db    routed, ECO  +78.0 ps         0       +2.8     0         0    38,833 (die)
 =====================  =========  ===========  ===============  ======  =======  ========  ===  ============
 
 Slack at placement is with placement parasitics and ideal clocks, setup at SS (0.63 V, 100 C) in func mode with scan
@@ -58,4 +59,4 @@ the run of f625a45, whose row gives the routed figures.
 Records: synth_depth32.rst, place_ci.rst, ci_1cff205.rst, cts_tree.rst, route_first.rst, signoff_first.rst,
 cts_balance.rst, cts_insertion.rst, ir_feed.rst, signoff_clean.rst, cts_structure.rst, hold_size.rst, ir_grid.rst,
 rtl_proof.rst, eco_hold.rst, signoff_890aba8.rst, signoff_7bc8a91.rst, signoff_f625a45.rst,
-signoff_b0c6725.rst.
+signoff_b0c6725.rst, signoff_0bc63db.rst.

@@ -294,3 +294,28 @@ nets rerouted (ECO, cell edge)                  188, 322                    461,
 
 How the 139 further cells divide between the SRAM inputs that the parasitics now show and the functional
 constraints was not measured.
+
+A second route where a rerouted net meets an untouched one
+-----------------------------------------------------------
+
+The ECO run of b0c6725 left two shorts on M2 after pass 4 (runs/signoff_b0c6725.rst), each between a rerouted net
+and an untouched one: desc_data[90] with net11046, and net12599 with net1062. In the ECO route only the rerouted
+nets have guides, so the router could move one side of each short and not the other. Since 0bc63db,
+flow/eco_clean.tcl reads the route's report, takes every marker that involves a rerouted net, and routes both of its
+nets again: their wires are removed, a global route of the block gives them guides (the incremental global route
+gave none to a net without one), every other net's guides are cleared, and the detailed route runs passes 0 and 1
+(``ECO_CLEAN_END_ITERATION``). Passes 2 to 4 of the first route changed only the markers on untouched wires.
+
+On the routed ECO database of b0c6725, with the script as first run (the antenna, fill and supply steps were
+moved to flow/eco_fill.tcl afterwards, unchanged):
+
+=============================================  ==========================
+second route                                    figure
+=============================================  ==========================
+markers involving a rerouted net                2 (shorts), 4 nets
+markers after passes 0 and 1                    1,446, then 1,423
+markers left on the 4 nets                      1: net1062 to VSS, M3 spacing at (39.23, 190.08) um
+time, memory                                    1 h 00 min, 34.0 GB peak
+=============================================  ==========================
+
+Pass 0 works through the whole block, which takes most of the hour, however few nets are routed.

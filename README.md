@@ -15,7 +15,9 @@ the hold ECO's route, the core_clk skew with the SRAM pins at 83.9 ps against 80
 against 20, and the netlist-to-RTL proof on one tied-low bit (a fault of the proof), listed in signoff/pending. The
 ECO run of b0c6725 (runs/signoff_b0c6725.rst), on the routed database of the clean run of 52acca5, which repeats
 that of 7bc8a91, meets the core_clk skew (72.2 ps), brings the cfg_clk match to 20.3 ps, passes DRC and meets hold
-by +2.8 ps at FF, but fails routing and LVS on two M2 shorts between rerouted and untouched nets.
+by +2.8 ps at FF, but fails routing and LVS on two M2 shorts between rerouted and untouched nets. A second route of
+those nets (0bc63db, runs/signoff_0bc63db.rst) clears the shorts and LVS, and leaves one M3 spacing violation
+between net1062 and VSS, so routing still fails.
 
 ![routed layout](runs/routed.png)
 
@@ -105,8 +107,9 @@ cores. The own checks cover the targets that the command does not measure:
 | scripts/check_views.tcl | the abstract and Liberty in a small top: routed to and across, timed against flat timing at SS and FF | `handoff-checked` |
 
 The hold ECO runs on the routed database: extraction in a session of its own (flow/eco_extract.tcl), clock pads and
-hold repair (flow/eco_hold.tcl, flow/eco_clock.tcl), then a detailed route of the changed nets for at most five
-passes (flow/eco_route.tcl). Its causes, fixes and figures are in runs/eco_hold.rst.
+hold repair (flow/eco_hold.tcl, flow/eco_clock.tcl), a detailed route of the changed nets for at most five passes
+(flow/eco_route.tcl), and a second route of both nets of any marker where a changed net meets an untouched one
+(flow/eco_clean.tcl). Its causes, fixes and figures are in runs/eco_hold.rst.
 
 Each of the own checks was seen to fail on a damaged input. The IR feed points in the sign-off configuration come from
 `scripts/feed_points.py` and follow the floorplan, so they are regenerated when the outline changes.
