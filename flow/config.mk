@@ -116,7 +116,8 @@ export ECO_ROUTE_MEMORY_GB = 28
 export ECO_ROUTE_END_ITERATION = 4
 export ECO_SKEW_GUARD = 12
 export ECO_MATCH_LIMIT = 17
-# Passes 0 and 1 of the second route. Its later passes would work only on the markers of untouched wires.
+# Passes 0 and 1 of each round of the second route. Its later passes would work only on the markers of untouched
+# wires.
 export ECO_CLEAN_END_ITERATION = 1
 # Pad rounds, each on the latencies as timed with the pads before it
 export ECO_PAD_ROUNDS = 3

@@ -26,58 +26,7 @@ proc insert_clock_pad { pin } {
   $pad setPlacementStatus PLACED
 }
 
-proc functional_clock { pin } {
-  return [lsearch -inline -regexp [lmap reached [get_property $pin clocks] { get_name $reached }] \
-    {^(core|mc|cfg)_clk$}]
-}
-
-# Sinks and their latencies
-set block [ord::get_db_block]
-set sram_pins {}
-foreach inst [$block getInsts] {
-  if { [[$inst getMaster] isBlock] } {
-    foreach pin [get_pins -of_objects [get_cells [$inst getName]]] {
-      if { [get_property $pin lib_pin_name] in {clk wclk rclk} } {
-        lappend sram_pins $pin
-      }
-    }
-  }
-}
-set latency [dict create]
-set latest [dict create core_clk 0 mc_clk 0]
-foreach pin [all_registers -edge_triggered -clock_pins] {
-  set clock [functional_clock $pin]
-  if { $clock ne "" } {
-    dict set latency $pin [get_property $pin arrival_max_rise]
-    if { $clock ne "cfg_clk" && $pin ni $sram_pins } {
-      dict set latest $clock [expr { max([dict get $latest $clock], [dict get $latency $pin]) }]
-    }
-  }
-}
-set pairs {}
-foreach {from to} {cfg_clk core_clk core_clk cfg_clk} {
-  foreach side {max min} {
-    foreach end [find_timing_paths -from [get_clocks $from] -to [get_clocks $to] -path_delay $side \
-        -group_path_count 1000000 -endpoint_path_count 1000 -unique_paths_to_endpoint] {
-      set ends {}
-      foreach point [list [get_property $end startpoint] [get_property $end endpoint]] {
-        if { [sta::object_type $point] ne "Pin" } {
-          continue
-        }
-        foreach candidate [get_pins -of_objects [get_cells -of_objects $point]] {
-          if { [dict exists $latency $candidate] } {
-            lappend ends $candidate
-          }
-        }
-      }
-      if { [llength $ends] == 2 } {
-        lassign $ends start stop
-        lappend pairs [expr { $from eq "cfg_clk" ? [list $start $stop] : [list $stop $start] }]
-      }
-    }
-  }
-}
-set pairs [lsort -unique $pairs]
+source $::env(PROJECT_ROOT)/flow/eco_pairs.tcl
 set pads [dict create]
 
 # SRAM clock pins
@@ -105,10 +54,6 @@ foreach pin $sram_pins {
 # Each pair's latency difference ends within ECO_MATCH_LIMIT. The earlier register of the worst pair gets a pad,
 # together with the early partner of any of its pairs that the pad would push out of the limit, when no pair of
 # theirs then leaves the limit.
-proc pair_difference { pair } {
-  lassign $pair cfg core
-  return [expr { [dict get $::latency $core] - [dict get $::latency $cfg] }]
-}
 proc shift_latency { pins delay } {
   foreach pin $pins {
     dict set ::latency $pin [expr { [dict get $::latency $pin] + $delay }]
@@ -169,13 +114,6 @@ proc match_pairs {} {
     }
   }
 }
-proc worst_pair_difference {} {
-  set worst 0
-  foreach pair $::pairs {
-    set worst [expr { max($worst, abs([pair_difference $pair])) }]
-  }
-  return $worst
-}
 
 # Rounds of pads
 # A pad's delay depends on its load and on the wire that it leaves on the old net, so each round after the first
@@ -195,7 +133,7 @@ while { 1 } {
   }
   if { [dict size $pads] } {
     foreach corner $::env(CORNERS) {
-      read_spef -corner $corner $::env(RESULTS_DIR)/5_4_eco_hold.spef
+      read_spef -corner $corner $::env(RESULTS_DIR)/$::eco_spef
     }
   }
   foreach pair $pairs {

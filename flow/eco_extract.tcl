@@ -1,8 +1,8 @@
-# Parasitics of the routed block for the hold ECO
+# Parasitics of the routed block for an ECO stage
 
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
-read_db $::env(RESULTS_DIR)/5_2_route.odb
+read_db $::env(RESULTS_DIR)/$::env(ECO_EXTRACT_DB)
 source $::env(PLATFORM_DIR)/setRC.tcl
 
 # The extractor rewrites every wire in the database as a tree and drops the router's patch shapes, so this session
@@ -11,4 +11,4 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 # setRC.tcl gives the cuts their resistance, so this is the SPEF of the final report and of sign-off.
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $::env(RESULTS_DIR)/5_4_eco_hold.spef
+write_spef $::env(RESULTS_DIR)/$::env(ECO_EXTRACT_SPEF)

@@ -5,6 +5,7 @@ PROJECT_ROOT := $(abspath $(FLOW_DIR)/..)
 FLOW_BUILD ?= $(PROJECT_ROOT)/build/flow
 FLOW_RESULTS = $(FLOW_BUILD)/results/asap7/handaxe_pce/base
 FLOW_REPORTS = $(FLOW_BUILD)/reports/asap7/handaxe_pce/base
+FLOW_LOGS = $(FLOW_BUILD)/logs/asap7/handaxe_pce/base
 FLOW_CHECKS = $(FLOW_BUILD)/checks
 FLOW_DAMAGED = $(FLOW_BUILD)/damaged
 NUM_CORES ?= 4
@@ -46,17 +47,27 @@ route: cts
 	$(ORFS) do-route
 
 # Hold ECO: 5_2_route.odb stays as routed, and the finish stage reads the ECO's database as 5_route.odb.
+ECO_CLEAN_ROUNDS ?= 3
 eco: route
 	$(MAKE) --no-print-directory do-eco
 
 do-eco:
 	rm -f $(FLOW_RESULTS)/5_4_eco_hold.spef $(FLOW_RESULTS)/5_4_eco_placed.odb $(FLOW_RESULTS)/5_4_eco_hold.odb \
-	  $(FLOW_RESULTS)/5_6_eco_clean.odb
-	$(ORFS) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_extract
+	  $(FLOW_RESULTS)/5_6_eco_clean*.odb $(FLOW_RESULTS)/5_7_eco_trim.spef $(FLOW_RESULTS)/5_7_eco_trim.odb
+	$(ORFS) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_extract \
+	  ECO_EXTRACT_DB=5_2_route.odb ECO_EXTRACT_SPEF=5_4_eco_hold.spef
 	$(ORFS) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/eco_hold.tcl RUN_LOG_NAME_STEM=5_4_eco_hold
 	$(ORFS) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/eco_route.tcl RUN_LOG_NAME_STEM=5_5_eco_route
-	$(ORFS) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/eco_clean.tcl RUN_LOG_NAME_STEM=5_6_eco_clean
-	cp $(FLOW_RESULTS)/5_6_eco_clean.odb $(FLOW_RESULTS)/5_route.odb
+	for round in $$(seq $(ECO_CLEAN_ROUNDS)); do \
+	  $(ORFS) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/eco_clean.tcl RUN_LOG_NAME_STEM=5_6_eco_clean_$$round \
+	    ECO_CLEAN_ROUND=$$round || exit 1; \
+	  cp $(FLOW_RESULTS)/5_6_eco_clean_$$round.odb $(FLOW_RESULTS)/5_6_eco_clean.odb; \
+	  grep -q 'FLW-005[45]\] 0 markers' $(FLOW_LOGS)/5_6_eco_clean_$$round.log && break; \
+	done
+	$(ORFS) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_7_eco_extract \
+	  ECO_EXTRACT_DB=5_6_eco_clean.odb ECO_EXTRACT_SPEF=5_7_eco_trim.spef
+	$(ORFS) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/eco_trim.tcl RUN_LOG_NAME_STEM=5_7_eco_trim
+	cp $(FLOW_RESULTS)/5_7_eco_trim.odb $(FLOW_RESULTS)/5_route.odb
 
 gds: eco
 	$(ORFS) do-finish
