@@ -111,9 +111,6 @@ export ECO_SDC = $(PROJECT_ROOT)/constraints/handaxe_pce_func.sdc
 export ECO_HOLD_MARGIN = 5
 export ECO_PORT_HOLD_MARGIN = 15
 export ECO_ROUTE_MEMORY_GB = 28
-# Passes 0 to 4. In the run of 52acca5, 1,268 markers lay on untouched wires, which the router reads back as
-# violations and never clears, and pass 4 ended with 1,270. After pass 2, sign-off still found shorts on rerouted nets.
-export ECO_ROUTE_END_ITERATION = 4
 export ECO_SKEW_GUARD = 12
 export ECO_MATCH_LIMIT = 17
 # Passes 0 and 1 of each round of the second route. Its later passes would work only on the markers of untouched

@@ -1,8 +1,7 @@
 # Second detailed route of the hold ECO, one round a session
-# Only the ECO's nets have guides in the first route, so a marker between one of them and an untouched net can't
-# clear: the untouched net stays where it is. The ECO run of b0c6725 ended pass 4 with two such shorts
-# (desc_data[90] and net11046, net12599 and net1062). Both nets of each such marker are routed again here, and a
-# later round takes the markers that the round before left on its nets.
+# Both nets of each marker that the route before left are routed again, and every other net keeps its wire. The ECO
+# run of b0c6725, which routed the ECO's nets alone, ended with two shorts between one of them and an untouched net
+# (desc_data[90] and net11046, net12599 and net1062). A later round takes the markers that the round before left.
 
 set round $::env(ECO_CLEAN_ROUND)
 if { $round == 1 } {

@@ -16,62 +16,6 @@ proc report_slack {} {
   }
 }
 
-# A wire read back from the database can end exactly on a worker's edge inside a pin whose access points all lie in
-# the next worker. The router then stops with DRT-1231 on a net that the ECO never touched
-# (u_issue.head_first[13][53] SE in the run of 7bc8a91). Workers are whole global-route cells, and their offset
-# changes from pass to pass, so every cell edge counts.
-proc edges_within { edges low high } {
-  set index [lsearch -sorted -integer -bisect $edges [expr { $low - 1 }]]
-  set within {}
-  while { [incr index] < [llength $edges] && [lindex $edges $index] <= $high } {
-    lappend within [lindex $edges $index]
-  }
-  return $within
-}
-
-proc boundary_nets { block } {
-  set grid [$block getGCellGrid]
-  set edges(x) [$grid getGridX]
-  set edges(y) [$grid getGridY]
-  set nets {}
-  foreach net [$block getNets] {
-    if { [$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL" } {
-      continue
-    }
-    set pins {}
-    foreach iterm [$net getITerms] {
-      set box [$iterm getBBox]
-      set x [edges_within $edges(x) [$box xMin] [$box xMax]]
-      set y [edges_within $edges(y) [$box yMin] [$box yMax]]
-      if { [llength $x] || [llength $y] } {
-        lappend pins [list [$box xMin] [$box yMin] [$box xMax] [$box yMax] $x $y]
-      }
-    }
-    if { ![llength $pins] } {
-      continue
-    }
-    set decoder [odb::dbWireDecoder]
-    $decoder begin [$net getWire]
-    set points {}
-    while { [set opcode [$decoder next]] != $odb::dbWireDecoder_END_DECODE } {
-      if { $opcode == $odb::dbWireDecoder_POINT || $opcode == $odb::dbWireDecoder_POINT_EXT } {
-        lappend points [$decoder getPoint]
-      }
-    }
-    foreach pin $pins {
-      lassign $pin x_min y_min x_max y_max x_edges y_edges
-      foreach point $points {
-        lassign $point x y
-        if { $x >= $x_min && $x <= $x_max && $y >= $y_min && $y <= $y_max
-            && ($x in $x_edges || $y in $y_edges) } {
-          dict set nets [$net getName] $net
-        }
-      }
-    }
-  }
-  return $nets
-}
-
 proc destroy_wire { net } {
   if { [$net getWire] ne "NULL" } {
     odb::dbWire_destroy [$net getWire]
@@ -129,8 +73,10 @@ foreach inst [$block getInsts] {
 utl::info FLW 40 "[llength $changed] cells added or resized"
 
 # Route only when the repair changed something
+# Read back, the routed wires gave the router about 1,270 markers against the supplies that it never cleared, and pass 0
+# worked through the whole block however few nets it had (runs/eco_hold.rst). Every signal net is therefore routed
+# again on its guides: those of the global route stage, and new ones for the nets that the repair touched.
 if { [llength $changed] } {
-  # Reroute the touched nets
   set touched {}
   foreach inst $changed {
     foreach iterm [$inst getITerms] {
@@ -143,24 +89,18 @@ if { [llength $changed] } {
   dict for {name net} $touched {
     destroy_wire $net
   }
-  utl::info FLW 41 "[dict size $touched] nets rerouted"
-  set boundary [boundary_nets $block]
-  dict for {name net} $boundary {
-    if { ![llength [$net getGuides]] } {
-      error "net $name ends on a cell edge inside a pin and has no guides"
-    }
-    destroy_wire $net
-  }
-  utl::info FLW 45 "[dict size $boundary] nets with a wire ending on a cell edge inside a pin rerouted"
+  utl::info FLW 41 "[dict size $touched] nets touched by the repair"
   # The incremental route stopped on overflow with the new buffers' nets (GRT-0116), which the detailed router is left
   # to clear.
   global_route -end_incremental -allow_congestion -congestion_report_file $::env(REPORTS_DIR)/congestion_eco_hold.rpt
-  # The router routes every net that has a guide, over the wires already there, so only the nets above keep theirs.
+  set rerouted [dict size $touched]
   foreach net [$block getNets] {
-    if { ![dict exists $touched [$net getName]] && ![dict exists $boundary [$net getName]] } {
-      $net clearGuides
+    if { [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL" } {
+      destroy_wire $net
+      incr rerouted
     }
   }
+  utl::info FLW 45 "$rerouted nets to route again"
 } else {
   global_route -end_incremental
   foreach net [$block getNets] {

@@ -8,7 +8,7 @@ set block [ord::get_db_block]
 source $::env(FASTROUTE_TCL)
 
 # Nets to route
-# Only the nets that the repair session left without wires keep guides, and each of them needs one.
+# Each net without a wire needs a guide.
 set guided 0
 foreach net [$block getNets] {
   if { [$net getSigType] in {POWER GROUND} || [llength [$net getITerms]] + [llength [$net getBTerms]] < 2 } {
@@ -27,8 +27,7 @@ if { $guided } {
   source $::env(PROJECT_ROOT)/flow/eco_memory.tcl
   # Should DRT-1231 still come, the stage stops and names the pins.
   utl::teeStringBegin
-  set failed [catch { detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_hold_drc.rpt \
-    -droute_end_iter $::env(ECO_ROUTE_END_ITERATION) -verbose 1 } message]
+  set failed [catch { detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_hold_drc.rpt -verbose 1 } message]
   set output [utl::teeStringEnd]
   if { $failed } {
     set pins [lmap {match pin} [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $output] { set pin }]
