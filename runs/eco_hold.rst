@@ -319,3 +319,34 @@ time, memory                                    1 h 00 min, 34.0 GB peak
 =============================================  ==========================
 
 Pass 0 works through the whole block, which takes most of the hour, however few nets are routed.
+
+Rounds of the second route
+--------------------------
+
+The second route of 0bc63db left one marker on its nets, an M3 spacing between net1062 and VSS
+(runs/signoff_0bc63db.rst). Since 369e1c7 the second route runs in rounds, one a session, each on the markers that
+the round before left on its nets, up to ``ECO_CLEAN_ROUNDS`` (3), and a marker against VDD or VSS blocks its layer
+and box for that round's routes. Round 2 on the database of round 1 read one marker and one net (net1062) and blocked
+one supply marker. Its pass 0 ended with 1,425 markers after 37 minutes, and the run was lost with its machine
+during pass 1, so its result is unknown.
+
+Pad threshold voltages on the extracted route
+---------------------------------------------
+
+The repair session plans the pads without parasitics on their own nets. flow/eco_trim.tcl runs after the stage's last
+route, on its extraction (flow/eco_extract.tcl, in a session of its own). For the worst cfg_clk and core_clk pair
+outside ``ECO_MATCH_LIMIT`` (17 ps), the pad driving the early register takes the next slower threshold voltage
+(SL, then L, then R), which keeps its footprint, pins and wires, so nothing is routed again. A swap stands only if
+the pair comes nearer, no other pair leaves the limit and FF hold gets no worse below 0. On 6_final.odb of the ECO
+run of b0c6725, with its SPEF:
+
+=============================================  ==============================
+swap                                           pair difference
+=============================================  ==============================
+clock_pad_eco_17 to L                          -20.3 to -17.0 ps
+clock_pad_eco_7 to L                           -17.7 to -14.3 ps
+=============================================  ==============================
+
+The worst pair is then 17.1 ps, u_cfg.s_axil_rdata[8], whose registers have no pad, and FF hold stays at +2.8 ps.
+The session took 2 minutes. The clock-skew check's script, run in a session with both swaps made on that database,
+read 17.1 ps at SS; that database was not signed off.
