@@ -4,8 +4,8 @@ Handaxe-PCE integration
 Handaxe-PCE is one flat hard block of 176.256 x 220.32 um with routing on M1 to M7. Its ports, clocks and budgets
 are given in the Handaxe-PCE interface, section Ports, and its clocks and modes in the Handaxe-PCE specification,
 section Clocks and modes. This note covers what the top must provide around it. Every figure below comes from the
-sign-off run of commit 7bc8a91 (the last run), on its routed database before the hold ECO, unless another run is
-named; the record "Sign-off run of 7bc8a91" tells how that run went.
+clean sign-off run of commit e9ea3bb (the last run), on its database after the hold ECO, unless another run is
+named; the record "Clean sign-off run of e9ea3bb" tells how that run went.
 
 Pins
 ----
@@ -64,7 +64,7 @@ Power
 =====================================  ===========================================================
 figure                                 value
 =====================================  ===========================================================
-power on the workload (TT)             79.2 mW, of it 54.1 mW in the SRAMs and 15.6 mW in the clock network
+power on the workload (TT)             79.3 mW, of it 54.1 mW in the SRAMs and 15.7 mW in the clock network
 static IR drop in the block, VDD       1.63% (11.4 mV), at the completion SRAM
 static IR drop in the block, VSS       1.57% (11.0 mV), at the completion SRAM
 =====================================  ===========================================================
@@ -72,7 +72,7 @@ static IR drop in the block, VSS       1.57% (11.0 mV), at the completion SRAM
 The block's share of the drop is the 3% per rail that it is signed off against, measured from the M8 feed points.
 The top's grid, bumps and package must fit in what is left of the chip's budget, and four copies draw about 320 mW
 on the workload. The SRAMs' share holds the 2.5 mW each that the specification gives them on top of their Liberty
-pin power, and the clock network's share is that of the 4,708 cells that the power check groups as clock.
+pin power, and the clock network's share is that of the cells that the power check groups as clock.
 
 Clocks
 ------
@@ -86,29 +86,29 @@ measured without a driver at the pin.
 ========  ======  ==============  ==============  ==========
 clock     corner  registers (ps)  SRAM pins (ps)  limit (ps)
 ========  ======  ==============  ==============  ==========
-core_clk  SS      226.1 to 315.4  214.8 to 295.6  350
-core_clk  FF      153.8 to 225.2  146.1 to 212.5
-mc_clk    SS      224.2 to 283.6  213.0 to 266.2  350
-mc_clk    FF      155.9 to 196.4  148.1 to 186.9
-cfg_clk   SS      236.8 to 274.4  none            350
-cfg_clk   FF      161.4 to 189.7  none
+core_clk  SS      236.4 to 315.3  235.6 to 296.2  350
+core_clk  FF      161.0 to 224.2  160.2 to 213.1
+mc_clk    SS      223.8 to 283.5  212.6 to 265.9  350
+mc_clk    FF      155.6 to 196.4  147.8 to 186.6
+cfg_clk   SS      237.4 to 288.1  none            350
+cfg_clk   FF      162.2 to 198.2  none
 ========  ======  ==============  ==============  ==========
 
 The registers' figures are the rising edge's min_clock_tree_path and max_clock_tree_path of the last run's models.
 With the port buffer's driver and the 5% variation of sign-off, the same tree reaches its latest register in
-339.9 ps (core_clk), 306.5 ps (mc_clk) and 296.9 ps (cfg_clk) at SS, within the insertion limit of 350 ps. The
+339.7 ps (core_clk), 306.3 ps (mc_clk) and 311.3 ps (cfg_clk) at SS, within the insertion limit of 350 ps. The
 top must allow for the latencies of the views that it is given rather than the limit.
 
 cfg_clk must be core_clk divided by two, its rising edges aligned with every other rising edge of core_clk at the
 block's pins, because the paths between the two are timed as one clock family. The block's timing takes both pins'
 edges at the same instant, so any skew that the top leaves between them comes off the slack of those paths. In the
-last run the two latencies differed by up to 25.5 ps (mean 4.1 ps) at the registers between the domains, against
-the specification's 20 ps.
+last run the two latencies differed by up to 17.4 ps (mean 2.9 ps) at SS at the registers between the domains,
+within the specification's 20 ps.
 
 The PLL clocks must have a duty cycle near 50%. The controller pulse check (scripts/occ_pulse.py) drives core_clk
-and mc_clk at exactly 50%, and the narrowest phase it then saw at SS was 521 ps of core_clk and 594 ps of mc_clk,
+and mc_clk at exactly 50%, and the narrowest phase it then saw at SS was 521 ps of core_clk and 592 ps of mc_clk,
 against the 500 ps and 562.5 ps (45%) that a capture pulse needs. Each phase at the pins may therefore shrink by at
-most 21 ps (core_clk, 48.1% to 51.9% duty) and 31 ps (mc_clk, 47.5% to 52.5%), the top's own distortion included.
+most 21 ps (core_clk, 48.1% to 51.9% duty) and 29 ps (mc_clk, 47.7% to 52.3%), the top's own distortion included.
 
 Resets
 ------
@@ -154,15 +154,15 @@ numbers, and they stand alone without the sign-off tool.
 ===========================  ========  ========  ==================  ==================
 interface                    clock     budget    arrival at SS (ps)  arrival at FF (ps)
 ===========================  ========  ========  ==================  ==================
-west, CXL controller         core_clk  400 ps    397.5 / 347.6       258.7 / 227.1
-east, hostrd                 core_clk  450 ps    397.5 / 347.6       258.7 / 227.1
-east, pim                    mc_clk    500 ps    356.0 / 305.0       231.9 / 203.3
-south, AXI4-Lite             cfg_clk   1,220 ps  403.7 / 353.9       261.3 / 230.8
+west, CXL controller         core_clk  400 ps    309.4 / 263.8       211.3 / 181.5
+east, hostrd                 core_clk  450 ps    309.4 / 263.8       211.3 / 181.5
+east, pim                    mc_clk    500 ps    286.8 / 245.9       197.1 / 169.7
+south, AXI4-Lite             cfg_clk   1,220 ps  287.4 / 248.3       195.3 / 169.4
 south, scan_in and scan_out  scan_clk  2,500 ps  none                none
 ===========================  ========  ========  ==================  ==================
 
-The arrivals are given late (setup) and early (hold) and include the port driver of the mode constraints
-(BUFx2_ASAP7_75t_R). In shift mode every port path is bounded by half a scan_clk period, and in capture mode the
+The arrivals are given late (setup) and early (hold), as the headers of the handed-off func constraints write
+them, and include the port driver of the mode constraints (BUFx2_ASAP7_75t_R). In shift mode every port path is bounded by half a scan_clk period, and in capture mode the
 AXI4-Lite, scan and reset ports are too.
 
 Controllers
@@ -236,8 +236,8 @@ follows (model minus flat, ps, over the 29 ports):
 =======  ================  ================  ================  ================
 corner   inputs, setup     inputs, hold      outputs, setup    outputs, hold
 =======  ================  ================  ================  ================
-SS       +14.2 to +38.8    +15.2 to +22.2    -9.5 to -1.9      +20.0 to +38.1
-FF       +9.4 to +22.7     +10.2 to +13.9    -4.0 to +0.4      +10.5 to +19.9
+SS       +14.4 to +38.8    +15.2 to +24.0    -9.5 to -2.1      +20.1 to +38.1
+FF       +9.5 to +22.7     +10.3 to +15.2    -4.0 to +0.4      +10.6 to +19.9
 =======  ================  ================  ================  ================
 
 The model is optimistic on every arc but output setup, by about 5% of the clock latency and path inside the block,
@@ -245,7 +245,7 @@ which is the on-chip variation that it lacks. On output hold its single late clo
 top must therefore keep 45 ps of setup slack and 40 ps of hold slack at the block's ports at SS, and 25 ps and 20 ps
 at FF, or time those paths flat with the netlist and SPEF. The largest setup error is on cpl_ready, the input with
 the least setup slack. With desc_valid's setup arc made 50 ps longer, the check failed on that port (model minus
-flat -35.8 ps at SS).
+flat -35.6 ps at SS).
 
 OpenSTA, reading the block's SPEF under the block's instance path, drops every capacitance on a port node of the
 block's nets (596 warnings STA-1655, "not connected to net"). The model's output pin carries its net's whole

@@ -350,3 +350,26 @@ clock_pad_eco_7 to L                           -17.7 to -14.3 ps
 The worst pair is then 17.1 ps, u_cfg.s_axil_rdata[8], whose registers have no pad, and FF hold stays at +2.8 ps.
 The session took 2 minutes. The clock-skew check's script, run in a session with both swaps made on that database,
 read 17.1 ps at SS; that database was not signed off.
+
+The whole block routed again
+----------------------------
+
+In every ECO run so far the route read the untouched nets' wires back from the routed database, and the router
+reported about 1,270 markers on them, most between those wires and VDD or VSS on M1 and M2 (runs/signoff_b0c6725.rst).
+They never cleared, since those nets had no guides, and they made each pass of the route and each round of the
+second route work through the whole block, for one or two markers on rerouted nets. Since e9ea3bb the repair session
+removes the wires of every net but the supplies after the incremental global route, which keeps every net's guides,
+and flow/eco_route.tcl runs the detailed route to its end. No wire is read back, so the cell-edge search goes.
+
+In the clean run of e9ea3bb (runs/signoff_e9ea3bb.rst), on 14 threads:
+
+=============================================  ==========================  ==========================
+figure                                          flow's detailed route       ECO route
+=============================================  ==========================  ==========================
+nets routed                                     every net                   78,329 (461 touched)
+violations after each pass                      30,202, 4,081, 2,773, 48,   30,415, 4,103, 2,586, 50,
+                                                12, 6, 6, 0                 4, 4, 0
+time, memory peak                               1 h 17 min, 36.3 GB         1 h 12 min, 35.8 GB
+=============================================  ==========================  ==========================
+
+The second route found no marker to take, so its first round only copied the database.

@@ -107,9 +107,10 @@ cores. The own checks cover the targets that the command does not measure:
 | scripts/check_views.tcl | the abstract and Liberty in a small top: routed to and across, timed against flat timing at SS and FF | `handoff-checked` |
 
 The hold ECO runs on the routed database: extraction in a session of its own (flow/eco_extract.tcl), clock pads and
-hold repair (flow/eco_hold.tcl, flow/eco_clock.tcl), a detailed route of the changed nets for at most five passes
-(flow/eco_route.tcl), and a second route of both nets of any marker where a changed net meets an untouched one
-(flow/eco_clean.tcl). Its causes, fixes and figures are in runs/eco_hold.rst.
+hold repair (flow/eco_hold.tcl, flow/eco_clock.tcl), a detailed route of every net but the supplies again on the
+global route's guides (flow/eco_route.tcl), rounds of a second route of both nets of any marker left where a changed
+net meets an untouched one (flow/eco_clean.tcl), and a threshold-voltage trim of the clock pads on the extracted
+result (flow/eco_trim.tcl). Its causes, fixes and figures are in runs/eco_hold.rst.
 
 Each of the own checks was seen to fail on a damaged input. The IR feed points in the sign-off configuration come from
 `scripts/feed_points.py` and follow the floorplan, so they are regenerated when the outline changes.
