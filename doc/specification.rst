@@ -285,6 +285,14 @@ total                       350       350     350
 
 mc_clk's controller sits further north-east, so its trunk is longer. cfg_clk has no gate, and its tree takes the
 difference because its registers must match core_clk's. scripts/clock_skew.tcl reports these segments at SS and FF.
+In the clean run of e9ea3bb, routed and extracted, the segments at SS were 29.0, 22.8, 69.2 and 218.8 ps for
+core_clk, 29.3, 30.8, 69.3 and 176.9 ps for mc_clk, and 29.1, 15.1, 54.7 and 212.4 ps for cfg_clk. core_clk's
+leaves took 24 ps over their budget, out of its margin, and its latest register arrives at 339.7 ps.
+
+On the routed block the hold ECO pads the clock of the early register of each cfg_clk and core_clk pair more than
+17 ps apart, on the extracted latencies, and after its last route a pad that is still early may take the next slower
+threshold voltage, which keeps its footprint and wires (runs/eco_hold.rst). The clean run of e9ea3bb has 27 such
+pads, and its worst pair is 17.4 ps apart at SS.
 
 Power grid
 ----------
@@ -333,7 +341,9 @@ At the tree step it added 14,033 BUFx2, 8,923 of them on shift paths alone, beca
 10,955 of the 18,648 neighbour pairs under different clock branches. On the same tree, with the chains ordered by
 branch and with buffer pruning off so that repair can use the HB delay cells, 2,628 HB4 cells close hold to the
 flow's 10 ps margin (run hold_size). With both in the flow and the new tree, the run of 890aba8 needed 1,378 at the
-tree and 115 at global route, and the run of 7bc8a91, with the same placement, 1,386 and 108.
+tree and 115 at global route, and the run of 7bc8a91, with the same placement, 1,386 and 108. The clean run of
+e9ea3bb repeats those two figures, and its hold ECO on the routed block adds or resizes 210 cells besides 27 clock
+pads.
 
 The macro models (our own, with the kit's pin names) behave as follows. The fakeram macros register the read data at
 the access edge and return the old word during a write, and a fakeregfile reads on its read clock with registered

@@ -14,6 +14,7 @@ signoff_7bc8a91        7bc8a91    routed       +76.5 ps         0       +4.1    
 signoff_f625a45        f625a45    routed, ECO  +76.8 ps         0       +0.4     0         fail 38,833 (die)
 signoff_b0c6725        b0c6725    routed, ECO  +78.0 ps         0       +2.8     0         0    38,833 (die)
 signoff_0bc63db        0bc63db    routed, ECO  +78.0 ps         0       +2.8     0         0    38,833 (die)
+signoff_e9ea3bb        e9ea3bb    routed, ECO  +77.7 ps         0       +4.0     0         0    38,833 (die)
 =====================  =========  ===========  ===============  ======  =======  ========  ===  ============
 
 Slack at placement is with placement parasitics and ideal clocks, setup at SS (0.63 V, 100 C) in func mode with scan
@@ -48,15 +49,17 @@ eco_clock          95fba47    19 pads on the routed       modelled: SRAM     unc
 signoff_f625a45    f625a45    the pads above, routed      339.5, 72.1 ps     306.5, 52.6 ps     31.0 ps      1,573
 signoff_b0c6725    b0c6725    27 pads against every       339.7, 72.2 ps     306.5, 52.6 ps     20.3 ps      1,704
                               start, routed
+signoff_e9ea3bb    e9ea3bb    the same, whole block       339.7, 71.0 ps     306.3, 53.0 ps     17.4 ps      1,704
+                              routed again, pad trim
 =================  =========  ==========================  =================  =================  ===========  ============
 
 The sign-off rows' tree figures are from the routed database with its SPEF, and their hold buffers are those of the
-tree and global route together, with the ECO's 79 for f625a45 and the 210 cells that the ECO of b0c6725 added or
-resized besides its pads. The eco_clock row is the ECO session's model on the routed database of 7bc8a91 and of the
+tree and global route together, with the ECO's 79 for f625a45 and the 210 cells that the ECOs of b0c6725 and e9ea3bb
+each added or resized besides their pads. The eco_clock row is the ECO session's model on the routed database of 7bc8a91 and of the
 clean run of 52acca5, which repeats it (runs/cts_structure.rst); its route did not finish (runs/eco_hold.rst) until
 the run of f625a45, whose row gives the routed figures.
 
 Records: synth_depth32.rst, place_ci.rst, ci_1cff205.rst, cts_tree.rst, route_first.rst, signoff_first.rst,
 cts_balance.rst, cts_insertion.rst, ir_feed.rst, signoff_clean.rst, cts_structure.rst, hold_size.rst, ir_grid.rst,
 rtl_proof.rst, eco_hold.rst, signoff_890aba8.rst, signoff_7bc8a91.rst, signoff_f625a45.rst,
-signoff_b0c6725.rst, signoff_0bc63db.rst.
+signoff_b0c6725.rst, signoff_0bc63db.rst, signoff_e9ea3bb.rst.

@@ -8,16 +8,12 @@ through the block and is checked against the regions in flight in one 900 MHz co
 level, `handaxe_pce`, in ASAP7 with nine SRAM macros, three functional clocks plus scan and three timing modes (func,
 shift, capture).
 
-It is not signed off. The last sign-off run on a clean route is that of commit 7bc8a91 (runs/signoff_7bc8a91.rst),
-on its routed database before the hold ECO. Setup and hold are met in every mode at SS, TT and FF, static IR is 1.6%
-per rail, DRC, LVS and routing are clean, every scan chain shifts, and the clock insertion targets are met. Open are
-the hold ECO's route, the core_clk skew with the SRAM pins at 83.9 ps against 80, the cfg_clk match at 25.5 ps
-against 20, and the netlist-to-RTL proof on one tied-low bit (a fault of the proof), listed in signoff/pending. The
-ECO run of b0c6725 (runs/signoff_b0c6725.rst), on the routed database of the clean run of 52acca5, which repeats
-that of 7bc8a91, meets the core_clk skew (72.2 ps), brings the cfg_clk match to 20.3 ps, passes DRC and meets hold
-by +2.8 ps at FF, but fails routing and LVS on two M2 shorts between rerouted and untouched nets. A second route of
-those nets (0bc63db, runs/signoff_0bc63db.rst) clears the shorts and LVS, and leaves one M3 spacing violation
-between net1062 and VSS, so routing still fails.
+It is not signed off: `signoff run` gives SIGNOFF OPEN, with one item open. In the clean `make signoff` of commit
+e9ea3bb (runs/signoff_e9ea3bb.rst), through the hold ECO on the routed block, setup and hold are met in every mode at
+SS, TT and FF, static IR is 1.6% per rail, DRC, LVS and routing are clean, every scan chain shifts, and the clock
+insertion, skew and cfg_clk match targets are met. Open is the netlist-to-RTL proof on one tied-low bit of the
+register files' write data, a fault of the proof, listed as a 'tool:' row in signoff/pending; a check in the tracker's
+unit bench that every allocated entry lies below the depth stands in for it (runs/rtl_proof.rst).
 
 ![routed layout](runs/routed.png)
 
@@ -26,29 +22,29 @@ Targets against measured results
 
 | target | specification | measured | run |
 |---|---|---|---|
-| read checks per 1000 core_clk cycles | 1000 | 1000 | bench `test=workload`, sign-off run of 7bc8a91 |
-| commands per 1000 mc_clk cycles | 1000 | 1000 | bench `test=workload`, sign-off run of 7bc8a91 |
-| setup, routed, every mode at SS, TT, FF | met | +76.5 ps worst (SS) | runs/signoff_7bc8a91.rst |
-| hold, routed, every mode at SS, TT, FF | met | +4.1 ps worst (FF) | runs/signoff_7bc8a91.rst |
-| slew, capacitance, fanout | Liberty's and the SDC's | no pin over its limit | runs/signoff_7bc8a91.rst |
-| static IR drop | 3% per rail | 1.63% VDD, 1.57% VSS (from the check's voltage files) | runs/signoff_7bc8a91.rst, runs/ir_grid.rst |
-| DRC, LVS, routing | clean | pass | runs/signoff_7bc8a91.rst |
-| clock insertion at SS | at most 350 ps | core_clk 339.9, mc_clk 306.5, cfg_clk 296.9 ps | runs/signoff_7bc8a91.rst |
-| clock skew with SRAM pins | at most 80 ps | core_clk 83.9 (registers alone 72.2), mc_clk 52.6 ps; 72.2 and 52.6 ps after the ECO | runs/signoff_7bc8a91.rst (open), runs/signoff_b0c6725.rst |
-| cfg_clk against core_clk at the registers between them | within 20 ps | up to 25.5 ps, mean 4.1 ps; 20.3 ps, mean 1.4 ps after the ECO | runs/signoff_7bc8a91.rst (open), runs/signoff_b0c6725.rst |
-| OCC pulses, routed, SDF at SS and FF | two a capture, phases at least 45% | 10 of 10 captures, narrowest low 521 ps (core) | runs/signoff_7bc8a91.rst |
-| SLVT share | at most 25% of cells | 13.1% | runs/signoff_7bc8a91.rst |
-| scan shift through every chain | pattern out with length and inversion | 24 of 24 chains, longest 820 flops | runs/signoff_7bc8a91.rst |
-| power on the workload | none given | 79.2 mW | runs/signoff_7bc8a91.rst |
-| placed instances | about 50,000 (estimate); corrected plan 78,000 before the tree | 77,299 before the tree, 83,286 routed | runs/signoff_7bc8a91.rst |
-| hold buffers | 3,000 (corrected plan) | 1,494 (1,386 after the tree, 108 at global route) | runs/signoff_7bc8a91.rst |
-| starting utilization | 52% | 52.2% of the frozen core (die 176.256 x 220.32 um), 54.5% routed | runs/signoff_7bc8a91.rst |
-| outline | 1.25 times as tall as wide, die at most 39,000 um2 | 1.25, 38,832 um2 | runs/signoff_7bc8a91.rst |
-| mutants caught | 85% of 30, 70% of 20 in control | 97% (29 of 30), 100% (20 of 20); survivor 21 has no legal test at the ports | runs/signoff_7bc8a91.rst |
-| RTL coverage | 90% lines and branches | pass; the one uncovered branch is xlat's unreachable state default | runs/signoff_7bc8a91.rst |
-| CI | about 20 minutes | 1,379 s (23 min) for commit 7bc8a91; 2,091 s for b0c6725 beside a detailed route | .ci/run on a clean checkout |
+| read checks per 1000 core_clk cycles | 1000 | 1000 | bench `test=workload`, sign-off run of e9ea3bb |
+| commands per 1000 mc_clk cycles | 1000 | 1000 | bench `test=workload`, sign-off run of e9ea3bb |
+| setup, routed, every mode at SS, TT, FF | met | +77.7 ps worst (SS) | runs/signoff_e9ea3bb.rst |
+| hold, routed, every mode at SS, TT, FF | met | +4.0 ps worst (FF) | runs/signoff_e9ea3bb.rst |
+| slew, capacitance, fanout | Liberty's and the SDC's | no pin over its limit | runs/signoff_e9ea3bb.rst |
+| static IR drop | 3% per rail | 1.63% VDD, 1.57% VSS (from the check's voltage files) | runs/signoff_e9ea3bb.rst, runs/ir_grid.rst |
+| DRC, LVS, routing | clean | pass | runs/signoff_e9ea3bb.rst |
+| clock insertion at SS | at most 350 ps | core_clk 339.7, mc_clk 306.3, cfg_clk 311.3 ps | runs/signoff_e9ea3bb.rst |
+| clock skew with SRAM pins | at most 80 ps | core_clk 71.0, mc_clk 53.0 ps (SS) | runs/signoff_e9ea3bb.rst |
+| cfg_clk against core_clk at the registers between them | within 20 ps | up to 17.4 ps, mean 2.9 ps (SS) | runs/signoff_e9ea3bb.rst |
+| OCC pulses, routed, SDF at SS and FF | two a capture, phases at least 45% | 10 of 10 captures, narrowest low 521 ps (core) | runs/signoff_e9ea3bb.rst |
+| SLVT share | at most 25% of cells | 13.1% | runs/signoff_e9ea3bb.rst |
+| scan shift through every chain | pattern out with length and inversion | 24 of 24 chains, longest 820 flops | runs/signoff_e9ea3bb.rst |
+| power on the workload | none given | 79.3 mW | runs/signoff_e9ea3bb.rst |
+| placed instances | about 50,000 (estimate); corrected plan 78,000 before the tree | 77,299 before the tree, 83,523 routed | runs/signoff_e9ea3bb.rst |
+| hold buffers | 3,000 (corrected plan) | 1,704 (1,386 after the tree, 108 at global route, 210 in the ECO), and 27 clock pads | runs/signoff_e9ea3bb.rst |
+| starting utilization | 52% | 52.2% of the frozen core (die 176.256 x 220.32 um), 54.6% routed | runs/signoff_e9ea3bb.rst |
+| outline | 1.25 times as tall as wide, die at most 39,000 um2 | 1.25, 38,833 um2 | runs/signoff_e9ea3bb.rst |
+| mutants caught | 85% of 30, 70% of 20 in control | 97% (29 of 30), 100% (20 of 20); survivor 21 has no legal test at the ports | runs/signoff_e9ea3bb.rst |
+| RTL coverage | 90% lines and branches | 99.8% of lines and branches; the one uncovered branch is xlat's unreachable state default | runs/signoff_e9ea3bb.rst |
+| CI | about 20 minutes | 1,755 s (29 min) for commit e9ea3bb, on 3 cores beside a flow run | .ci/run on a clean checkout |
 
-Every routed figure comes from the sign-off run of commit 7bc8a91, on its routed database before the hold ECO.
+Every routed figure comes from the clean sign-off run of commit e9ea3bb, on its database after the hold ECO.
 
 The figures rest on the kit's typical-only SRAM views, derated by 10%, so the SRAM paths are estimates.
 
@@ -81,8 +77,8 @@ four-state Icarus run and the OCC pulse bench beside the flow through global pla
 flops, placement with stitched chains), then the placed checks in every mode (unconstrained endpoints, unmatched
 constraints, illegal macros, unconnected supplies), the floorplan and scan check, `signoff run --early` on the placed
 database, and the same own checks on deliberately damaged copies, each of which must fail. `.ci/run` on a clean
-checkout of commit 7bc8a91 took 1,379 s, and of commit b0c6725, beside a detailed route on the other eight cores,
-2,091 s (6 of 6 passed).
+checkout of commit 7bc8a91 took 1,379 s, and of commit e9ea3bb, on three cores beside a flow run on the other twelve,
+1,755 s (6 of 6 passed).
 
 Other targets: `make model` (both Murphi models, about 70 s; `make -C model unfixed` shows the counterexamples on the
 old rules), `make cases` (regenerates tests/cases from the reference model), `make bench`, `make mutants`, `make
