@@ -88,9 +88,11 @@ Sign-off
 --------
 
 `make signoff` rebuilds the layout from a clean checkout to GDS (synthesis, floorplan, placement, clock tree, global
-and detailed route, the hold ECO on the routed database, fill), then runs `signoff run signoff/handaxe_pce.toml` and every own check on the result. No step
-stops the others, and the status of each is printed at the end. `NUM_CORES` and `FLOW_CPUS` set the flow's threads and
-cores. The own checks cover the targets that the command does not measure:
+and detailed route, the hold ECO on the routed database, fill), then runs `signoff run signoff/handaxe_pce.toml` and
+every own check on the result. No step stops the others, and the status of each is printed at the end. `NUM_CORES` and
+`FLOW_CPUS` set the flow's threads and cores. On 14 threads (run of e9ea3bb) the GDS took 3 h 20 min, of it the two
+detailed routes about 1 h 15 min each at up to 36 GB, and the checks 45 min more. The own checks cover the targets
+that the command does not measure:
 
 | check | target | make target |
 |---|---|---|
