@@ -110,6 +110,24 @@ signoff 1.6d (runs/rtl_proof.rst):
     fail macros: 4 of 1437 macro inputs differ from the RTL: u_bank_queues.g_macro[3].u_ram.u_ram/wdata_in[63], ...
     note: 1 registers of the RTL have no partner: queue_write_command[63]
 
+Release and record runs
+-----------------------
+
+Two further runs on the same database, from the project checkout with the locked limits beside it, side by side on
+7 threads each: ``signoff run signoff/handaxe_pce.toml --release`` and ``signoff run signoff/handaxe_pce.toml
+--record``, which wrote runs/signoff.csv.
+
+::
+
+    SIGNOFF FAIL handaxe_pce (not signed off): 28 passed; failed: rtl; not applicable: frozen, antenna, rebuilt,
+    levels, faults
+
+    SIGNOFF OPEN handaxe_pce (not signed off): 27 passed; open: rtl; not applicable: frozen, antenna, rebuilt,
+    levels, faults, record
+
+Under --release an open item counts as a failure, so rtl fails there on its 'tool:' row, with the same four pins.
+The lock and record checks passed in the release run. Its rtl check took 3,280 s.
+
 Own checks
 ----------
 

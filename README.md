@@ -130,17 +130,18 @@ Open items are listed in signoff/pending.
 Release 1.0
 -----------
 
-Release 1.0 is the commit that last changed this section. Its figures are those of the sign-off run of commit 7bc8a91
-(runs/signoff_7bc8a91.rst), on the routed database before the hold ECO, and the design is not signed off: the open
-items are the rows of signoff/pending, each with its best figure and cause. `signoff run signoff/handaxe_pce.toml
---release` on that database gave SIGNOFF FAIL with 26 checks passing: rtl failed on its pending 'tool:' row (under
---release an open item counts as a failure), and record on the excepted-endpoint figure that the run moved.
-runs/signoff.csv now holds that database's figures.
+Release 1.0 is the commit that last changed this section. Its figures are those of the clean `make signoff` of commit
+e9ea3bb (runs/signoff_e9ea3bb.rst); the commits after it change only the records, the documents and the pending list,
+not the RTL, flow, constraints or sign-off configuration. The design is not signed off: `signoff run` gives SIGNOFF
+OPEN on one item, the 'tool:' row of signoff/pending (the netlist-to-RTL proof on wdata_in[63] of the four register
+files). `signoff run signoff/handaxe_pce.toml --release` on that database gave SIGNOFF FAIL with 28 checks passing and
+rtl failing on that row, since under --release an open item counts as a failure. runs/signoff.csv holds that
+database's figures.
 
 The release holds the RTL, the bench and unit benches, the constraints of the three modes, the flow to GDS with the
 hold ECO, the sign-off configuration and the own checks. The hand-off views are built, not kept: `make signoff` (or
 `make gds` and then `make handoff-checked`) writes into build/flow/handoff/ the GDS, the netlist, the LEF abstract,
 the Liberty models at SS and FF, the SPEF of each corner, stand-alone SDCs of func, shift and capture at each corner
 and the pin order, and checks the abstract and models in a small top. doc/integration.rst says what the top must
-provide. In the run of 7bc8a91 the hold ECO stopped in its detailed route, so the views were built from
-the routed database before the ECO, finished with ORFS's do-finish and do-gds.
+provide. In the run of e9ea3bb the views were built from the database after the hold ECO, and the view check passed
+at SS and FF.
