@@ -203,6 +203,9 @@ module handaxe_pce
   );
 
   // Translation
+  // Region tags carry only the bits that the tracker's depth can set.
+  localparam int TAG_BITS = $clog2(TRACKER_DEPTH);
+
   logic                     alloc_valid;
   logic [1:0]               alloc_status;
   logic [LINE_WIDTH-1:0]    alloc_base;
@@ -210,10 +213,10 @@ module handaxe_pce
   logic [15:0]              alloc_id;
   logic [15:0]              alloc_commands;
   logic                     alloc_ready;
-  logic [ENTRY_WIDTH-1:0]   alloc_entry;
+  logic [TAG_BITS-1:0]      alloc_entry;
   logic                     page_valid;
   logic                     page_ready;
-  logic [ENTRY_WIDTH-1:0]   page_tag;
+  logic [TAG_BITS-1:0]      page_tag;
   logic [BANK_WIDTH-1:0]    page_bank;
   logic [ROW_WIDTH-1:0]     page_row;
   logic [COLUMN_WIDTH-1:0]  page_column;
@@ -232,7 +235,9 @@ module handaxe_pce
   logic                     flush_done;
   logic                     xlat_idle;
 
-  pce_xlat u_xlat (
+  pce_xlat #(
+    .TRACKER_DEPTH (TRACKER_DEPTH)
+  ) u_xlat (
     .clock                (core_clock),
     .reset                (core_reset),
     .descriptor_valid     (descriptor_valid),

@@ -15,7 +15,7 @@ module pce_sequencer
   // Pages from translation
   input  logic                     page_valid,
   output logic                     page_ready,
-  input  logic [ENTRY_WIDTH-1:0]   page_tag,
+  input  logic [$clog2(TRACKER_DEPTH)-1:0] page_tag,
   input  logic [BANK_WIDTH-1:0]    page_bank,
   input  logic [ROW_WIDTH-1:0]     page_row,
   input  logic [COLUMN_WIDTH-1:0]  page_column,
@@ -38,11 +38,12 @@ module pce_sequencer
 
   localparam int FIFO_DEPTH = 32;
   localparam int POINTER_WIDTH = 5;
-  localparam int ENTRIES = 1 << ENTRY_WIDTH;
   localparam int SIZE_WIDTH = 3;
+  localparam int TAG_BITS = $clog2(TRACKER_DEPTH);
+  localparam int ENTRIES = 1 << TAG_BITS;
 
   typedef struct packed {
-    logic [ENTRY_WIDTH-1:0] tag;
+    logic [TAG_BITS-1:0]    tag;
     logic [BANK_WIDTH-1:0]  bank;
     logic [ROW_WIDTH-1:0]   row;
   } page_t;
@@ -76,7 +77,7 @@ module pce_sequencer
   logic [BANKS-1:0]         busy;
   logic [BANKS-1:0]         busy_next;
   logic [1:0]               phase [BANKS];
-  logic [ENTRY_WIDTH-1:0]   cursor_tag [BANKS];
+  logic [TAG_BITS-1:0]      cursor_tag [BANKS];
   logic [ROW_WIDTH-1:0]     cursor_row [BANKS];
   logic [COLUMN_WIDTH-1:0]  cursor_column [BANKS];
   logic [SIZE_WIDTH-1:0]    cursor_size [BANKS];
@@ -90,13 +91,15 @@ module pce_sequencer
   logic [BANKS-1:0]         granted;
   logic [BANKS-1:0]         fire;
   logic [BANK_WIDTH-1:0]    granted_bank;
-  logic [ENTRY_WIDTH-1:0]   granted_tag;
+  logic [TAG_BITS-1:0]      granted_tag;
   logic [1:0]               granted_kind;
   logic [ROW_WIDTH-1:0]     granted_row;
   logic [COLUMN_WIDTH-1:0]  granted_column;
   logic [7:0]               granted_operation;
   logic [17:0]              granted_immediate;
   logic                     granted_pim;
+  logic [TAG_BITS-1:0]      queue_write_tag;
+  logic [CMD_TAG_LSB-1:0]   queue_write_fields;
 
   // FIFO write
   assign fifo_write = page_valid && page_ready && !region_abort;
@@ -119,7 +122,7 @@ module pce_sequencer
 
   always_ff @(posedge clock) begin
     for (int entry = 0; entry < TRACKER_DEPTH; entry++) begin
-      if (fifo_write && (page_tag == ENTRY_WIDTH'(entry))) begin
+      if (fifo_write && (page_tag == TAG_BITS'(entry))) begin
         region_operation[entry] <= page_operation;
         region_immediate[entry] <= page_immediate;
         region_column[entry] <= page_column;
@@ -140,7 +143,7 @@ module pce_sequencer
     head_column = '0;
     head_size = '0;
     for (int entry = 0; entry < TRACKER_DEPTH; entry++) begin
-      if (head.tag == ENTRY_WIDTH'(entry)) begin
+      if (head.tag == TAG_BITS'(entry)) begin
         head_column = region_column[entry];
         head_size = region_size[entry];
       end
@@ -224,7 +227,7 @@ module pce_sequencer
     granted_operation = '0;
     granted_immediate = '0;
     for (int entry = 0; entry < TRACKER_DEPTH; entry++) begin
-      if (granted_tag == ENTRY_WIDTH'(entry)) begin
+      if (granted_tag == TAG_BITS'(entry)) begin
         granted_operation = region_operation[entry];
         granted_immediate = region_immediate[entry];
       end
@@ -245,18 +248,21 @@ module pce_sequencer
   always_ff @(posedge clock) begin
     if (|granted) begin
       queue_write_bank <= granted_bank;
-      queue_write_command <= '0;
-      queue_write_command[CMD_TAG_LSB +: ENTRY_WIDTH] <= granted_tag;
-      queue_write_command[CMD_KIND_LSB +: 2] <= granted_kind;
-      queue_write_command[CMD_BANK_LSB +: BANK_WIDTH] <= granted_bank;
-      queue_write_command[CMD_ROW_LSB +: ROW_WIDTH] <= granted_row;
+      queue_write_tag <= granted_tag;
+      queue_write_fields <= '0;
+      queue_write_fields[CMD_KIND_LSB +: 2] <= granted_kind;
+      queue_write_fields[CMD_BANK_LSB +: BANK_WIDTH] <= granted_bank;
+      queue_write_fields[CMD_ROW_LSB +: ROW_WIDTH] <= granted_row;
       if (granted_pim) begin
-        queue_write_command[CMD_COLUMN_LSB +: COLUMN_WIDTH] <= granted_column;
-        queue_write_command[CMD_OPERATION_LSB +: 8] <= granted_operation;
-        queue_write_command[CMD_IMMEDIATE_LSB +: 18] <= granted_immediate;
+        queue_write_fields[CMD_COLUMN_LSB +: COLUMN_WIDTH] <= granted_column;
+        queue_write_fields[CMD_OPERATION_LSB +: 8] <= granted_operation;
+        queue_write_fields[CMD_IMMEDIATE_LSB +: 18] <= granted_immediate;
       end
     end
   end
+
+  // Tag bits above the depth's are constant zero.
+  assign queue_write_command = {ENTRY_WIDTH'(queue_write_tag), queue_write_fields};
 
   // Cursors
   // The count is a power of two and the first column is aligned to it, so the last PIM command is the one whose

@@ -22,7 +22,7 @@ module pce_tracker
   input  logic [15:0]                              alloc_id,
   input  logic [15:0]                              alloc_commands,
   output logic                                     alloc_ready,
-  output logic [ENTRY_WIDTH-1:0]                   alloc_entry,
+  output logic [$clog2(TRACKER_DEPTH)-1:0]         alloc_entry,
 
   // Snoops
   output logic                                     bisnp_valid,
@@ -73,6 +73,7 @@ module pce_tracker
   localparam int GAP_CYCLES = 10;
   localparam int GAP_WIDTH = $clog2(GAP_CYCLES + 1);
   localparam int REGION_COUNT_WIDTH = $clog2(TRACKER_DEPTH + 1);
+  localparam int TAG_BITS = $clog2(TRACKER_DEPTH);
 
   typedef logic [TRACKER_DEPTH-1:0] region_vector_t;
 
@@ -180,7 +181,7 @@ module pce_tracker
     end else if (refresh_free) begin
       free_available <= other_free != '0;
       allocate_vector <= other_free_lowest;
-      alloc_entry <= encode(other_free_lowest);
+      alloc_entry <= TAG_BITS'(encode(other_free_lowest));
     end
   end
 

@@ -7,7 +7,9 @@
 // after allocation its pages leave the page buffer for the sequencer.
 module pce_xlat
   import pce_pkg::*;
-(
+#(
+  parameter int TRACKER_DEPTH = 32
+) (
   input  logic                  clock,
   input  logic                  reset,
 
@@ -28,12 +30,12 @@ module pce_xlat
   output logic [15:0]           alloc_id,
   output logic [15:0]           alloc_commands,
   input  logic                  alloc_ready,
-  input  logic [ENTRY_WIDTH-1:0] alloc_entry,
+  input  logic [$clog2(TRACKER_DEPTH)-1:0] alloc_entry,
 
   // Pages to the sequencer
   output logic                  page_valid,
   input  logic                  page_ready,
-  output logic [ENTRY_WIDTH-1:0] page_tag,
+  output logic [$clog2(TRACKER_DEPTH)-1:0] page_tag,
   output logic [BANK_WIDTH-1:0] page_bank,
   output logic [ROW_WIDTH-1:0]  page_row,
   output logic [COLUMN_WIDTH-1:0] page_column,
@@ -64,6 +66,7 @@ module pce_xlat
   localparam int INDEX_WIDTH = 4;
   localparam int MAPPING_WIDTH = BANK_WIDTH + ROW_WIDTH;
   localparam int HALF_WIDTH = 64;
+  localparam int TAG_BITS = $clog2(TRACKER_DEPTH);
 
   typedef enum logic [2:0] {
     STATE_IDLE,
@@ -132,7 +135,7 @@ module pce_xlat
   // Page buffer and stream
   logic [MAPPING_WIDTH-1:0] page_buffer [MAX_PAGES];
   logic [INDEX_WIDTH-1:0]   stream_index;
-  logic [ENTRY_WIDTH-1:0]   stream_tag;
+  logic [TAG_BITS-1:0]      stream_tag;
   logic                     stream_load;
   logic                     page_valid_next;
   logic                     allocated;

@@ -34,7 +34,7 @@ module tb_tracker;
   logic [15:0]                      alloc_id;
   logic [15:0]                      alloc_commands;
   logic                             alloc_ready;
-  logic [ENTRY_WIDTH-1:0]           alloc_entry;
+  logic [$clog2(DEPTH)-1:0]         alloc_entry;
 
   logic                             bisnp_valid;
   logic                             bisnp_ready;

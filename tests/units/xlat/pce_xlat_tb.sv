@@ -4,6 +4,9 @@
 module pce_xlat_tb;
   import pce_pkg::*;
 
+  localparam int DEPTH = 32;
+  localparam int TAG_BITS = $clog2(DEPTH);
+
   logic        clock = 1'b0;
   logic        reset = 1'b1;
 
@@ -21,10 +24,10 @@ module pce_xlat_tb;
   logic [15:0] alloc_id;
   logic [15:0] alloc_commands;
   logic        alloc_ready = 1'b0;
-  logic [5:0]  alloc_entry = '0;
+  logic [TAG_BITS-1:0] alloc_entry = '0;
   logic        page_valid;
   logic        page_ready = 1'b0;
-  logic [5:0]  page_tag;
+  logic [TAG_BITS-1:0] page_tag;
   logic [4:0]  page_bank;
   logic [17:0] page_row;
   logic [6:0]  page_column;
@@ -43,7 +46,7 @@ module pce_xlat_tb;
   logic        flush_done;
   logic        xlat_idle;
 
-  pce_xlat dut (.*);
+  pce_xlat #(.TRACKER_DEPTH(DEPTH)) dut (.*);
 
   always #0.5 clock = ~clock;
 
@@ -76,7 +79,7 @@ module pce_xlat_tb;
     descriptor_record_t record;
     int                 pages;
     int                 page_index;
-    logic [5:0]         entry;
+    logic [TAG_BITS-1:0] entry;
   } stream_record_t;
 
   stream_record_t     streams [$];
@@ -140,7 +143,7 @@ module pce_xlat_tb;
       end
       allocations++;
       status_count[alloc_status]++;
-      alloc_entry <= alloc_entry + 6'd1;
+      alloc_entry <= alloc_entry + TAG_BITS'(1);
     end
   end
 
