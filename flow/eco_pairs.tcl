@@ -52,7 +52,11 @@ foreach {from to} {cfg_clk core_clk core_clk cfg_clk} {
     }
   }
 }
-set pairs [lsort -unique $pairs]
+# Sorted by name, since the pins' handles are addresses that change from run to run, and the pairs' order sets the
+# order in which pads go in and so their names.
+set pairs [lmap entry [lsort -unique -index 0 [lmap pair $pairs { list [lmap pin $pair { get_full_name $pin }] $pair }]] {
+  lindex $entry 1
+}]
 
 # Latency of the core_clk register minus that of the cfg_clk one
 proc pair_difference { pair } {
