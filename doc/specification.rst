@@ -95,7 +95,8 @@ Unit connections
 ----------------
 
 Signals between units are named from the driving unit's view. All of them are registered in the unit that drives
-them, unless the table says otherwise.
+them, unless the table says otherwise. T is $clog2(TRACKER_DEPTH), the bits that an entry index can set: 5 at depths
+24 to 32, 6 above.
 
 =================================  =======  ===============================================================
 signal                             from     meaning
@@ -106,9 +107,9 @@ alloc_base[45:0], alloc_size[4:0]  xlat     region base and k
 alloc_id[15:0]                     xlat     descriptor id
 alloc_commands[15:0]               xlat     commands the region expands to
 alloc_ready                        tracker  combinational; allocation (or completion) happens in this cycle
-alloc_entry[5:0]                   tracker  entry given, valid with alloc_ready
+alloc_entry[T-1:0]                 tracker  entry given, valid with alloc_ready
 page_valid, page_ready             xlat     one translated page to the sequencer's FIFO
-page_tag[5:0]                      xlat     region entry
+page_tag[T-1:0]                    xlat     region entry
 page_bank[4:0], page_row[17:0]     xlat     translation
 page_column[6:0]                   xlat     first column
 page_count[7:0]                    xlat     PIM commands, 1 to 128
@@ -119,7 +120,7 @@ region_abort                       tracker  every region is aborted; the sequenc
 sequencer_empty                    seq      page FIFO and cursors hold nothing
 queue_write_valid                  seq      one command into a bank queue
 queue_write_bank[4:0]              seq      bank
-queue_write_command[63:0]          seq      command word
+queue_write_command[63:0]          seq      command word; tag bits from T up are constant zero
 queue_full[31:0]                   queues   bank queue cannot take a command next cycle
 executed_valid, executed_tag[5:0]  tags     one executed command of a region (core side of pce_tag_fifo)
 =================================  =======  ===============================================================

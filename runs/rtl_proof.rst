@@ -100,3 +100,41 @@ entry, the check leaves what the register feeds to its random runs, and it stopp
 
 The random runs need the listed register's fan-out to move, and bit 63 is 0 in every legal cycle, so that entry
 cannot serve. The pending row stays a 'tool:' row, with the unit bench's check in its place.
+
+Tag bits in the RTL
+-------------------
+
+The rtl check of the clean run of e9ea3bb still reported the four pins, and the reading above does not hold up: a
+register of the RTL without a partner in the netlist starts free, and the RTL really may power up with a 1 on the
+register files' wdata_in[63] where the netlist cannot. The design, not the proof, was at fault, and commit 9716d13
+mends it in the RTL. From the tracker's free entry to the register files' write data (alloc_entry, the translation
+unit's stream and page tags, the page FIFO, the head page, the cursors and the command word's tag register) a region
+tag now holds only $clog2(TRACKER_DEPTH) bits, 5 at depth 24. The command word keeps its 6-bit tag field, and the
+bits above the depth's are constant zero where the word meets the write data. Ports, the pin order, the command word
+format and the macros are unchanged.
+
+Both RTLs were synthesized with the same flow, at TRACKER_DEPTH 24: release 1.0 (de07423) in a clone of its own, and
+the changed RTL as the first step of the clean run of 9716d13. The rtl check then ran with
+``signoff run signoff/handaxe_pce.toml --only rtl`` on the changed RTL's synthesized netlist, with the synthesized
+database given as the final one, on 7 cores (475 s).
+
+===================================  ==========================  ==========================
+item                                 release 1.0 (e9ea3bb run)   tag bits in the RTL
+===================================  ==========================  ==========================
+rtl check                            open                        pass, 6 of 6 items
+registers                            18,832 of 18,832 proved     18,764 of 18,764 proved
+macro inputs                         4 of 1,437 differ (bit 63)  1,437 of 1,437 proved
+RTL registers without a partner      queue_write_command[63]     none
+synthesized cells                    74,489                      74,467
+flops (DFFHQNx1, DFFASRHQNx1)        18,679 and 6                18,679 and 6
+cell area, macros included           18,169.6 um2                18,202.8 um2
+===================================  ==========================  ==========================
+
+The 68 registers fewer are the tag's top bit in alloc_entry, the stream tag, the page tag, the head page, the 32 FIFO
+entries and the 32 cursors, which synthesis had already removed. The flop count is therefore the same. The logic
+gates are not: the narrower compares reach ABC in another form, and the mapping differs by up to a few hundred cells
+of a type, 22 cells fewer and 33.2 um2 (0.2%) more in all.
+
+At TRACKER_DEPTH 48 the changed RTL synthesizes with the same flow (89,800 cells, 23,286 DFFHQNx1, 20,671.0 um2); the
+flow was not run on it. The tracker unit bench's check that every allocated entry lies below the depth stays as a
+test; with its comparison inverted it still fails at the first allocation.

@@ -122,8 +122,16 @@ and macros the floorplan counts 19,752 um2, and 52% starting utilization then gi
 times as tall as wide). After the freeze an RTL change needs a reason from a report, a review or a failing test.
 
 Synthesis has run with -nofsm since commit 94bcc1c, so that state machines keep their RTL encoding and names for the
-netlist-to-RTL proof. The RTL is unchanged, and at TRACKER_DEPTH 24 synthesis gives 74,489 cells. Floorplans after
-the freeze keep its core (flow/floorplan.py), so the pins and the IR feed points stay where they are.
+netlist-to-RTL proof, and at TRACKER_DEPTH 24 it gave 74,489 cells. Floorplans after the freeze keep its core
+(flow/floorplan.py), so the pins and the IR feed points stay where they are.
+
+One change came after the freeze, in commit 9716d13. Its reason is the rtl check's report on the clean run of
+e9ea3bb: `fail macros: 4 of 1437 macro inputs differ from the RTL` and `1 registers of the RTL have no partner:
+queue_write_command[63]`. That register had no reset and, at depth 24, a constant 0 at its input, so the RTL could
+power up with a 1 on the register files' wdata_in[63] where the netlist could not. Region tags now hold only
+$clog2(TRACKER_DEPTH) bits from the tracker to the register files' write data, and the command word's tag bits above
+them are constant zero. Ports, the command word format and the macros are unchanged; synthesis gives 74,467 cells with
+the same flops, and the rtl check passes on the synthesized netlist (runs/rtl_proof.rst, "Tag bits in the RTL").
 
 Open items are listed in signoff/pending.
 
