@@ -373,3 +373,29 @@ time, memory peak                               1 h 17 min, 36.3 GB         1 h 
 =============================================  ==========================  ==========================
 
 The second route found no marker to take, so its first round only copied the database.
+
+Repeatability
+-------------
+
+A repeat of release 1.0, the clean `make signoff` of de07423 on the same 14 threads, matched the run of e9ea3bb in the
+synthesized cells and in the main detailed route's first pass (30,202 violations), but not in the ECO route's
+(30,415 in the run of e9ea3bb, 30,401 in the repeat). To find the step that varies, the ECO's first two sessions were
+run again on the routed database of the run of e9ea3bb (5_2_route.odb) at NUM_CORES=14, each pinned to one core, and
+their outputs compared with that run's:
+
+==========================================  =================================================================
+step                                        result
+==========================================  =================================================================
+extraction (flow/eco_extract.tcl)           the same SPEF, byte for byte apart from its date
+repair and pads (flow/eco_hold.tcl)         the same cells, places and connections, but clock_pad_eco_25 and
+                                            clock_pad_eco_26 swapped names, and with them their nets
+==========================================  =================================================================
+
+The repair's log lists the three registers of one pad group in another order. The cfg_clk and core_clk pairs were
+sorted by their STA handles, which are addresses that change from run to run; their order sets the order in which
+the pads go in, and so the pads' names. The router orders its work by net, so a swap of two names is enough to start
+the route from another state. Since d78b0c4 the pairs are sorted by pin name (flow/eco_pairs.tcl). Run twice with
+that sort on the same database, the repair wrote the same database, byte for byte; against the run of e9ea3bb only
+the names of two pairs of pads differ (10 and 11, 25 and 26). The pad trim (flow/eco_trim.tcl) reads the same list. The ECO route itself
+was not repeated on a fixed input; the flow's main detailed route, which repeated in both runs, is the evidence that
+the router repeats at a fixed thread count.

@@ -19,12 +19,19 @@ LIMIT_PCT = 3.0
 STOPS = [(0.0, (20, 30, 110)), (0.35, (0, 150, 200)), (0.6, (60, 190, 60)), (0.8, (250, 220, 0)),
          (1.0, (230, 40, 20)), (1.3, (255, 255, 255))]
 
-# Digits and signs, five rows of three pixels
+# Digits, capitals and signs, five rows of three pixels
 FONT = {
     "0": "111101101101111", "1": "010110010010111", "2": "111001111100111", "3": "111001111001111",
     "4": "101101111001001", "5": "111100111001111", "6": "111100111101111", "7": "111001010010010",
     "8": "111101111101111", "9": "111101111001111", ".": "000000000000010", "%": "101001010100101",
-    "V": "101101101101010", "D": "110101101101110", "S": "111100111001111", " ": "000000000000000",
+    " ": "000000000000000", "-": "000000111000000", ",": "000000000010100",
+    "A": "010101111101101", "B": "110101110101110", "C": "011100100100011", "D": "110101101101110",
+    "E": "111100110100111", "F": "111100110100100", "G": "011100101101011", "H": "101101111101101",
+    "I": "111010010010111", "J": "001001001101010", "K": "101101110101101", "L": "100100100100111",
+    "M": "101111111101101", "N": "110101101101101", "O": "010101101101010", "P": "110101110100100",
+    "Q": "010101101110011", "R": "110101110101101", "S": "111100111001111", "T": "111010010010010",
+    "U": "101101101101111", "V": "101101101101010", "W": "101101111111101", "X": "101101010101101",
+    "Y": "101101010010010", "Z": "111001010100111",
 }
 
 
@@ -38,7 +45,7 @@ def colour(fraction):
 
 
 def text(image, x, y, string, size=3, rgb=(255, 255, 255)):
-    for char in string:
+    for char in string.upper():
         bits = FONT[char]
         for row in range(5):
             for column in range(3):
@@ -127,6 +134,7 @@ def main():
     parser.add_argument("--floorplan", required=True, help="floorplan.json of the run")
     parser.add_argument("--config", required=True, help="sign-off configuration with the feed points")
     parser.add_argument("--lef", nargs="+", required=True, help="macro LEF files")
+    parser.add_argument("--title", required=True, help="the run, as the picture's title")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
@@ -150,6 +158,9 @@ def main():
         panels.append(numpy.vstack([header, image]))
     gap = numpy.full((panels[0].shape[0], 12, 3), 255, dtype=numpy.uint8)
     picture = numpy.hstack([panels[0], gap, panels[1]])
+    title = numpy.full((40, picture.shape[1], 3), 255, dtype=numpy.uint8)
+    text(title, 8, 10, args.title, rgb=(0, 0, 0))
+    picture = numpy.vstack([title, picture])
 
     # Scale: 0 to 3.9% of the supply, ticks every 1%
     bar = numpy.full((60, picture.shape[1], 3), 255, dtype=numpy.uint8)
