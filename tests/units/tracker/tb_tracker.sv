@@ -299,7 +299,7 @@ module tb_tracker;
       if (alloc_valid && alloc_ready) begin
         if (alloc_status == STATUS_DONE) begin
           region_t region;
-          // The block relies on this for the tag's top bit, which synthesis ties low below 33 entries.
+          // Entry inside the depth
           if (int'(alloc_entry) >= DEPTH) begin
             fail($sformatf("entry %0d allocated, beyond the depth of %0d", alloc_entry, DEPTH));
           end
