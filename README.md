@@ -108,7 +108,10 @@ The hold ECO runs on the routed database: extraction in a session of its own (fl
 hold repair (flow/eco_hold.tcl, flow/eco_clock.tcl), a detailed route of every net but the supplies again on the
 global route's guides (flow/eco_route.tcl), rounds of a second route of both nets of any marker left where a changed
 net meets an untouched one (flow/eco_clean.tcl), and a threshold-voltage trim of the clock pads on the extracted
-result (flow/eco_trim.tcl). Its causes, fixes and figures are in runs/eco_hold.rst.
+result (flow/eco_trim.tcl). Its causes, fixes and figures are in runs/eco_hold.rst. Until d78b0c4 the ECO did not
+repeat at a fixed thread count: two clock pads could swap names from run to run, and the ECO route's first pass then
+read 30,415 or 30,401 violations in two runs of release 1.0. The pads now go in by pin name, and the repair writes the
+same database each time (runs/eco_hold.rst, "Repeatability").
 
 Each of the own checks was seen to fail on a damaged input. The IR feed points in the sign-off configuration come from
 `scripts/feed_points.py` and follow the floorplan, so they are regenerated when the outline changes.
