@@ -8,12 +8,12 @@ through the block and is checked against the regions in flight in one 900 MHz co
 level, `handaxe_pce`, in ASAP7 with nine SRAM macros, three functional clocks plus scan and three timing modes (func,
 shift, capture).
 
-It is not signed off: `signoff run` gives SIGNOFF OPEN, with one item open. In the clean `make signoff` of commit
-e9ea3bb (runs/signoff_e9ea3bb.rst), through the hold ECO on the routed block, setup and hold are met in every mode at
-SS, TT and FF, static IR is 1.6% per rail, DRC, LVS and routing are clean, every scan chain shifts, and the clock
-insertion, skew and cfg_clk match targets are met. Open is the netlist-to-RTL proof on one tied-low bit of the
-register files' write data, a fault of the proof, listed as a 'tool:' row in signoff/pending; a check in the tracker's
-unit bench that every allocated entry lies below the depth stands in for it (runs/rtl_proof.rst).
+It is not signed off. The clean `make signoff` of commit e9ea3bb (runs/signoff_e9ea3bb.rst), release 1.0, met every
+timing, clock, power-grid and layout target, and `signoff run` gave SIGNOFF OPEN on one item, the netlist-to-RTL
+proof on the register files' wdata_in[63]. That item was the design's: a register without a reset that synthesis
+removed. Commit 9716d13 mends it in the RTL, and the rtl check passes on the changed RTL's synthesized netlist
+(runs/rtl_proof.rst, "Tag bits in the RTL"). The layout of the changed RTL is being rebuilt; until its run is
+recorded, every routed figure below is release 1.0's, from the RTL before the change.
 
 ![routed layout](runs/routed.png)
 
@@ -141,13 +141,9 @@ Open items are listed in signoff/pending.
 Release 1.0
 -----------
 
-Release 1.0 is the commit that last changed this section. Its figures are those of the clean `make signoff` of commit
-e9ea3bb (runs/signoff_e9ea3bb.rst); the commits after it change only the records, the documents and the pending list,
-not the RTL, flow, constraints or sign-off configuration. The design is not signed off: `signoff run` gives SIGNOFF
-OPEN on one item, the 'tool:' row of signoff/pending (the netlist-to-RTL proof on wdata_in[63] of the four register
-files). `signoff run signoff/handaxe_pce.toml --release` on that database gave SIGNOFF FAIL with 28 checks passing and
-rtl failing on that row, since under --release an open item counts as a failure. runs/signoff.csv holds that
-database's figures.
+Release 1.0 is commit aade60f, on the clean `make signoff` of commit e9ea3bb (runs/signoff_e9ea3bb.rst). `signoff
+run` gave SIGNOFF OPEN and `--release` SIGNOFF FAIL (28 passed), both on the netlist-to-RTL proof of wdata_in[63]
+alone, then listed as a 'tool:' row. Commit 9716d13 has since mended its cause in the RTL.
 
 The release holds the RTL, the bench and unit benches, the constraints of the three modes, the flow to GDS with the
 hold ECO, the sign-off configuration and the own checks. The hand-off views are built, not kept: `make signoff` (or
