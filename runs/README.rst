@@ -15,13 +15,16 @@ signoff_f625a45        f625a45    routed, ECO  +76.8 ps         0       +0.4    
 signoff_b0c6725        b0c6725    routed, ECO  +78.0 ps         0       +2.8     0         0    38,833 (die)
 signoff_0bc63db        0bc63db    routed, ECO  +78.0 ps         0       +2.8     0         0    38,833 (die)
 signoff_e9ea3bb        e9ea3bb    routed, ECO  +77.7 ps         0       +4.0     0         0    38,833 (die)
+rebuild_9716d13        9716d13    ECO route    +58.3 ps (plan)  .       +15.0    .         12   38,833 (die)
 =====================  =========  ===========  ===============  ======  =======  ========  ===  ============
 
 Slack at placement is with placement parasitics and ideal clocks, setup at SS (0.63 V, 100 C) in func mode with scan
 flops, 5% derates and 3% setup uncertainty, hold at FF. Area is synthesized cell area for the first run and the placed
 design area (cells, taps and macros) for the two placement runs. The tree trials' commit is that of the database they started from.
 
-The routed row is signoff's, with extracted parasitics in every mode at SS, TT and FF (hold at FF); its area is the
+The rebuild row is the ECO repair session's plan before its route, hold at FF, and its DRC column counts the markers
+that the flow's detailed route left (3 after the ECO route); that run was stopped (runs/rebuild_9716d13.rst). The
+routed row is signoff's, with extracted parasitics in every mode at SS, TT and FF (hold at FF); its area is the
 die, with 14,128 um2 of standard cells. runs/signoff.csv is written by ``signoff run --record`` and holds the figures
 that the record check compares against.
 
@@ -62,4 +65,4 @@ the run of f625a45, whose row gives the routed figures.
 Records: synth_depth32.rst, place_ci.rst, ci_1cff205.rst, cts_tree.rst, route_first.rst, signoff_first.rst,
 cts_balance.rst, cts_insertion.rst, ir_feed.rst, signoff_clean.rst, cts_structure.rst, hold_size.rst, ir_grid.rst,
 rtl_proof.rst, eco_hold.rst, signoff_890aba8.rst, signoff_7bc8a91.rst, signoff_f625a45.rst,
-signoff_b0c6725.rst, signoff_0bc63db.rst, signoff_e9ea3bb.rst.
+signoff_b0c6725.rst, signoff_0bc63db.rst, signoff_e9ea3bb.rst, rebuild_9716d13.rst.

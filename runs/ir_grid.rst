@@ -13,7 +13,7 @@ repeated sign-off's ir check alone on that routed database and got the same figu
 Diagnosis
 ---------
 
-The drop map of that run (runs/ir_map.png, drawn by scripts/ir_picture.py from the check's NET.voltage.csv, feed
+The drop map of that run (drawn by scripts/ir_picture.py from the check's NET.voltage.csv, feed
 points in black) is low along every strap row of the top and rises towards the middle between two rows, most of all
 over the busy east half from y = 50 um to 160 um. It is not worst between two M7 groups, so the current does not
 crowd at the feed points or in M6. It crowds on its way in y, from a strap row to cells up to 20 um away.
@@ -70,3 +70,12 @@ tracks, all 918 reserved tracks obstructed).
 Not run: placement, routing and the sign-off DRC and LVS with the new grid. Signal wires of the old route may overlap
 the new M7 wires in the trial databases. The figures above are trial figures. The sign-off figure will come from the
 next full run.
+
+runs/ir_map.png no longer shows that run. It is redrawn from the voltage files of the clean run of e9ea3bb (1.63% on
+VDD, 1.57% on VSS), with the feed points, by
+
+::
+
+    python3 scripts/ir_picture.py --ir build/signoff/handaxe_pce/ir --floorplan build/flow/floorplan/floorplan.json \
+      --config signoff/handaxe_pce.toml --lef $FLOW_HOME/platforms/asap7/lef/{fakeram7_256x34,fakeram7_64x256,\
+      fakeram_256x128,fakeregfile_128x64}.lef --title "Static IR drop, clean make signoff of e9ea3bb" --out runs/ir_map.png

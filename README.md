@@ -12,8 +12,9 @@ It is not signed off. The clean `make signoff` of commit e9ea3bb (runs/signoff_e
 timing, clock, power-grid and layout target, and `signoff run` gave SIGNOFF OPEN on one item, the netlist-to-RTL
 proof on the register files' wdata_in[63]. That item was the design's: a register without a reset that synthesis
 removed. Commit 9716d13 mends it in the RTL, and the rtl check passes on the changed RTL's synthesized netlist
-(runs/rtl_proof.rst, "Tag bits in the RTL"). The layout of the changed RTL is being rebuilt; until its run is
-recorded, every routed figure below is release 1.0's, from the RTL before the change.
+(runs/rtl_proof.rst, "Tag bits in the RTL"). The layout of the changed RTL has not been rebuilt to the end: its clean
+run left three M5 Rect Only markers on the cfg_clk trunk after the ECO route and was stopped in the second route
+(runs/rebuild_9716d13.rst). Every routed figure below is therefore release 1.0's, from the RTL before the change.
 
 ![routed layout](runs/routed.png)
 
