@@ -125,13 +125,16 @@ foreach inst [$block getInsts] {
 }
 utl::info FLW 34 "$removed tree buffers removed"
 
-# Trunk wires at double width and spacing on M5 and M6
+# Trunk wires three tracks wide and at double spacing on M5 and M6
+# Three tracks (120 nm on M5, 160 nm on M6) is the next width in each layer's width table. Double width is not in
+# the table, and a VIA56's M5 landing, 54 nm long, stood out of the end of a 48 nm M5 stub: a Rect Only marker that
+# detailed routing could not clear.
 set tech [ord::get_db_tech]
 set widths {}
 set spacings {}
 foreach name {M5 M6} {
   set layer [$tech findLayer $name]
-  lappend widths $name [expr { 2.0 * [$layer getWidth] / [$tech getDbUnitsPerMicron] }]
+  lappend widths $name [expr { ([$layer getWidth] + 2 * [$layer getPitch]) / double([$tech getDbUnitsPerMicron]) }]
   lappend spacings $name [expr { 2.0 * [$layer getSpacing] / [$tech getDbUnitsPerMicron] }]
 }
 create_ndr -name clock_trunk -width $widths -spacing $spacings
