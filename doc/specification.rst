@@ -245,8 +245,8 @@ Clock trees
 -----------
 
 Each functional clock enters through a BUFx12 at its port on the south edge. That buffer alone drives the trunk, one
-wire of about 107 um on M5 and M6 at double width and spacing, to the controller at the mean position of the clock's
-sinks. The controller's clock gate sits directly on the trunk, and a BUFx24 beside its mux drives the tree. cfg_clk's
+wire of about 107 um on M5 and M6, three tracks wide (120 and 160 nm) and at double spacing, to the controller at the
+mean position of the clock's sinks. Three tracks is the next width that each layer's width table allows. The controller's clock gate sits directly on the trunk, and a BUFx24 beside its mux drives the tree. cfg_clk's
 test mux is placed beside core_clk's controller with the same trunk and root driver, so the two clocks are built
 alike and their latencies track from corner to corner (DR-10). The gates, muxes and root drivers are SLVT, and they
 are held in place while the tree is built.
