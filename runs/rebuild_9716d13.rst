@@ -53,9 +53,19 @@ on the via's landing. The 12 markers of the flow's route lie on the same net on 
 the trunk jogs between layers near that row. In the run of e9ea3bb the mux sat at (58.7, 80.9) um and both routes of
 the same net ended clean.
 
-Read from the database, not tested: that a double-width M5 stub ending on a VIA56 whose M5 enclosure is narrower than
-the stub leaves a shape that is not one rectangle, which M5's RECTONLY rule forbids. A route that keeps the trunk rule
-off the stubs near the mux, or a via whose landing matches the rule's width, was not tried.
+Cause and fix
+-------------
+
+The technology LEF gives the cause. VIA56's M5 landing is 24 nm wide and 54 nm long, so it reaches 27 nm from the
+cut's centre along M5, while a 48 nm stub ends 24 nm past the same centre. The landing thus stands 3 nm out of the
+stub's end, and the union is not one rectangle, which M5's RECTONLY rule forbids. One marker box is the landing's
+lower half, 24 nm wide and down to y = 78.325 um, and the other two start at the stub's end, y = 78.328 um (the
+route's DRC report). Double width is also missing from both layers' width tables (M5: 24, 120, 216 nm and on; M6: 32,
+160, 288 nm and on), though neither the router nor sign-off reported a marker for it.
+
+Commit e2e5680 makes the trunk rule three tracks wide, 120 nm on M5 and 160 nm on M6, the next width in each table,
+at the same double spacing. Every default via landing then lies inside the wire's end. The clean run of e2e5680
+tests it (runs/README.rst).
 
 Not measured
 ------------
