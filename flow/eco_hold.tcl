@@ -55,6 +55,19 @@ set_false_path -hold -from [all_registers -clock_pins]
 repair_timing -hold -hold_margin $::env(ECO_PORT_HOLD_MARGIN) -setup_margin 0 -verbose
 report_slack
 
+# Shift mode
+# Every flop is on scan_clk in shift, so paths between domains that func leaves untimed get a hold check there
+# (mc_in_reset_q to cfg_clk's reset synchronizer missed by 3.3 ps at FF in the run of e2e5680). The resizer aborts
+# once a second mode is read (read_sdc -mode), so the functional constraints take shift's settings in place: both
+# test controls at 1, and no hold relation at the ports, which the tester drives and strobes away from the scan_clk
+# edge.
+unset_path_exceptions -hold -from [all_registers -clock_pins]
+set_case_analysis 1 [get_ports {test_mode scan_en}]
+set_false_path -hold -from [all_inputs]
+set_false_path -hold -to [all_outputs]
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin 0 -verbose
+report_slack
+
 # Legalize the new cells alone
 set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
   -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
