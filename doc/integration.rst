@@ -4,8 +4,10 @@ Handaxe-PCE integration
 Handaxe-PCE is one flat hard block of 176.256 x 220.32 um with routing on M1 to M7. Its ports, clocks and budgets
 are given in the Handaxe-PCE interface, section Ports, and its clocks and modes in the Handaxe-PCE specification,
 section Clocks and modes. This note covers what the top must provide around it. Every figure below comes from the
-clean sign-off run of commit e9ea3bb (the last run), on its database after the hold ECO, unless another run is
-named; the record "Clean sign-off run of e9ea3bb" tells how that run went.
+clean sign-off run of commit e2e5680 with its hold ECO run again at commit 8d0794e (the last run), on its database
+after the ECO, unless another run is named; the record "Clean sign-off run of e2e5680, with the ECO again at 8d0794e"
+tells how that run went. That layout is not signed off, since cfg_clk and core_clk differ by up to 20.0 ps at the
+registers between them (see Clocks).
 
 Pins
 ----
@@ -64,9 +66,9 @@ Power
 =====================================  ===========================================================
 figure                                 value
 =====================================  ===========================================================
-power on the workload (TT)             79.3 mW, of it 54.1 mW in the SRAMs and 15.7 mW in the clock network
-static IR drop in the block, VDD       1.63% (11.4 mV), at the completion SRAM
-static IR drop in the block, VSS       1.57% (11.0 mV), at the completion SRAM
+power on the workload (TT)             78.9 mW, of it 54.1 mW in the SRAMs and 15.3 mW in the clock network
+static IR drop in the block, VDD       1.66% (11.6 mV), at the completion SRAM
+static IR drop in the block, VSS       1.59% (11.1 mV), at the completion SRAM
 =====================================  ===========================================================
 
 The block's share of the drop is the 3% per rail that it is signed off against, measured from the M8 feed points.
@@ -86,29 +88,29 @@ measured without a driver at the pin.
 ========  ======  ==============  ==============  ==========
 clock     corner  registers (ps)  SRAM pins (ps)  limit (ps)
 ========  ======  ==============  ==============  ==========
-core_clk  SS      236.4 to 315.3  235.6 to 296.2  350
-core_clk  FF      161.0 to 224.2  160.2 to 213.1
-mc_clk    SS      223.8 to 283.5  212.6 to 265.9  350
-mc_clk    FF      155.6 to 196.4  147.8 to 186.6
-cfg_clk   SS      237.4 to 288.1  none            350
-cfg_clk   FF      162.2 to 198.2  none
+core_clk  SS      235.8 to 311.1  226.0 to 316.5  350
+core_clk  FF      161.2 to 221.1  155.2 to 231.4
+mc_clk    SS      224.1 to 282.7  212.9 to 270.6  350
+mc_clk    FF      156.0 to 196.0  148.2 to 191.3
+cfg_clk   SS      251.6 to 298.1  none            350
+cfg_clk   FF      174.3 to 211.0  none
 ========  ======  ==============  ==============  ==========
 
 The registers' figures are the rising edge's min_clock_tree_path and max_clock_tree_path of the last run's models.
 With the port buffer's driver and the 5% variation of sign-off, the same tree reaches its latest register in
-339.7 ps (core_clk), 306.3 ps (mc_clk) and 311.3 ps (cfg_clk) at SS, within the insertion limit of 350 ps. The
+335.4 ps (core_clk), 305.6 ps (mc_clk) and 321.7 ps (cfg_clk) at SS, within the insertion limit of 350 ps. The
 top must allow for the latencies of the views that it is given rather than the limit.
 
 cfg_clk must be core_clk divided by two, its rising edges aligned with every other rising edge of core_clk at the
 block's pins, because the paths between the two are timed as one clock family. The block's timing takes both pins'
 edges at the same instant, so any skew that the top leaves between them comes off the slack of those paths. In the
-last run the two latencies differed by up to 17.4 ps (mean 2.9 ps) at SS at the registers between the domains,
-within the specification's 20 ps.
+last run the two latencies differed by up to 20.0 ps (mean 4.7 ps) at SS at the registers between the domains,
+just over the specification's 20 ps, which the block's own clock check fails (17.4 ps in release 1.0).
 
 The PLL clocks must have a duty cycle near 50%. The controller pulse check (scripts/occ_pulse.py) drives core_clk
-and mc_clk at exactly 50%, and the narrowest phase it then saw at SS was 521 ps of core_clk and 592 ps of mc_clk,
+and mc_clk at exactly 50%, and the narrowest phase it then saw at SS was 523 ps of core_clk and 593 ps of mc_clk,
 against the 500 ps and 562.5 ps (45%) that a capture pulse needs. Each phase at the pins may therefore shrink by at
-most 21 ps (core_clk, 48.1% to 51.9% duty) and 29 ps (mc_clk, 47.7% to 52.3%), the top's own distortion included.
+most 23 ps (core_clk, 47.9% to 52.1% duty) and 30 ps (mc_clk, 47.6% to 52.4%), the top's own distortion included.
 
 Resets
 ------
@@ -154,10 +156,10 @@ numbers, and they stand alone without the sign-off tool.
 ===========================  ========  ========  ==================  ==================
 interface                    clock     budget    arrival at SS (ps)  arrival at FF (ps)
 ===========================  ========  ========  ==================  ==================
-west, CXL controller         core_clk  400 ps    309.4 / 263.8       211.3 / 181.5
-east, hostrd                 core_clk  450 ps    309.4 / 263.8       211.3 / 181.5
-east, pim                    mc_clk    500 ps    286.8 / 245.9       197.1 / 169.7
-south, AXI4-Lite             cfg_clk   1,220 ps  287.4 / 248.3       195.3 / 169.4
+west, CXL controller         core_clk  400 ps    307.9 / 264.8       209.6 / 181.3
+east, hostrd                 core_clk  450 ps    307.9 / 264.8       209.6 / 181.3
+east, pim                    mc_clk    500 ps    284.5 / 241.3       195.6 / 167.0
+south, AXI4-Lite             cfg_clk   1,220 ps  297.5 / 257.4       203.8 / 177.8
 south, scan_in and scan_out  scan_clk  2,500 ps  none                none
 ===========================  ========  ========  ==================  ==================
 
@@ -236,8 +238,8 @@ follows (model minus flat, ps, over the 29 ports):
 =======  ================  ================  ================  ================
 corner   inputs, setup     inputs, hold      outputs, setup    outputs, hold
 =======  ================  ================  ================  ================
-SS       +14.4 to +38.8    +15.2 to +24.0    -9.5 to -2.1      +20.1 to +38.1
-FF       +9.5 to +22.7     +10.3 to +15.2    -4.0 to +0.4      +10.6 to +19.9
+SS       +14.1 to +39.1    +17.2 to +23.6    -9.1 to -4.7      +21.0 to +39.0
+FF       +9.7 to +23.5     +11.1 to +15.0    -4.0 to -1.4      +11.5 to +19.9
 =======  ================  ================  ================  ================
 
 The model is optimistic on every arc but output setup, by about 5% of the clock latency and path inside the block,
@@ -245,11 +247,12 @@ which is the on-chip variation that it lacks. On output hold its single late clo
 top must therefore keep 45 ps of setup slack and 40 ps of hold slack at the block's ports at SS, and 25 ps and 20 ps
 at FF, or time those paths flat with the netlist and SPEF. The largest setup error is on cpl_ready, the input with
 the least setup slack. With desc_valid's setup arc made 50 ps longer, the check failed on that port (model minus
-flat -35.6 ps at SS).
+flat -35.9 ps at SS).
 
 OpenSTA, reading the block's SPEF under the block's instance path, drops every capacitance on a port node of the
 block's nets (596 warnings STA-1655, "not connected to net"). The model's output pin carries its net's whole
 capacitance, so before the check made up for the loss, desc_ready's model read 23.1 ps below the flat timing and
-birsp_ready's 16.1 ps. The flat run now adds what each output net loses (6.1 fF on desc_ready, 4.4 fF on
-birsp_ready, under 1 fF elsewhere) as load on its top port. Inputs and the block's internal nets that couple to a
+birsp_ready's 16.1 ps (release 1.0). The flat run now adds what each output net loses as load on its top port: 2.6 fF
+on desc_ready in the last run and under 1 fF elsewhere (6.1 fF on desc_ready and 4.4 fF on birsp_ready in release
+1.0). Inputs and the block's internal nets that couple to a
 port node get no such correction.

@@ -16,6 +16,8 @@ signoff_b0c6725        b0c6725    routed, ECO  +78.0 ps         0       +2.8    
 signoff_0bc63db        0bc63db    routed, ECO  +78.0 ps         0       +2.8     0         0    38,833 (die)
 signoff_e9ea3bb        e9ea3bb    routed, ECO  +77.7 ps         0       +4.0     0         0    38,833 (die)
 rebuild_9716d13        9716d13    ECO route    +58.3 ps (plan)  .       +15.0    .         12   38,833 (die)
+signoff_8d0794e        e2e5680    routed, ECO  +63.9 ps         0       -3.3     0         0    38,833 (die)
+signoff_8d0794e        8d0794e    ECO again    +62.8 ps         0       +1.7     0         0    38,833 (die)
 =====================  =========  ===========  ===============  ======  =======  ========  ===  ============
 
 Slack at placement is with placement parasitics and ideal clocks, setup at SS (0.63 V, 100 C) in func mode with scan
@@ -24,6 +26,8 @@ design area (cells, taps and macros) for the two placement runs. The tree trials
 
 The rebuild row is the ECO repair session's plan before its route, hold at FF, and its DRC column counts the markers
 that the flow's detailed route left (3 after the ECO route); that run was stopped (runs/rebuild_9716d13.rst). The
+two rows of signoff_8d0794e are one clean run of e2e5680 and its ECO run again at 8d0794e on the same routed
+database; the first one's hold is a shift-mode path at FF. The
 routed row is signoff's, with extracted parasitics in every mode at SS, TT and FF (hold at FF); its area is the
 die, with 14,128 um2 of standard cells. runs/signoff.csv is written by ``signoff run --record`` and holds the figures
 that the record check compares against.
@@ -54,6 +58,9 @@ signoff_b0c6725    b0c6725    27 pads against every       339.7, 72.2 ps     306
                               start, routed
 signoff_e9ea3bb    e9ea3bb    the same, whole block       339.7, 71.0 ps     306.3, 53.0 ps     17.4 ps      1,704
                               routed again, pad trim
+signoff_8d0794e    e2e5680    trunks three tracks wide    333.6, 64.5 ps     304.2, 50.9 ps     18.0 ps      1,524
+signoff_8d0794e    8d0794e    ECO again with a shift      335.4, 66.7 ps     305.6, 51.7 ps     20.0 ps      1,524
+                              pass
 =================  =========  ==========================  =================  =================  ===========  ============
 
 The sign-off rows' tree figures are from the routed database with its SPEF, and their hold buffers are those of the
@@ -65,4 +72,4 @@ the run of f625a45, whose row gives the routed figures.
 Records: synth_depth32.rst, place_ci.rst, ci_1cff205.rst, cts_tree.rst, route_first.rst, signoff_first.rst,
 cts_balance.rst, cts_insertion.rst, ir_feed.rst, signoff_clean.rst, cts_structure.rst, hold_size.rst, ir_grid.rst,
 rtl_proof.rst, eco_hold.rst, signoff_890aba8.rst, signoff_7bc8a91.rst, signoff_f625a45.rst,
-signoff_b0c6725.rst, signoff_0bc63db.rst, signoff_e9ea3bb.rst, rebuild_9716d13.rst.
+signoff_b0c6725.rst, signoff_0bc63db.rst, signoff_e9ea3bb.rst, rebuild_9716d13.rst, signoff_8d0794e.rst.

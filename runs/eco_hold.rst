@@ -392,10 +392,36 @@ repair and pads (flow/eco_hold.tcl)         the same cells, places and connectio
 ==========================================  =================================================================
 
 The repair's log lists the three registers of one pad group in another order. The cfg_clk and core_clk pairs were
-sorted by their STA handles, which are addresses that change from run to run; their order sets the order in which
-the pads go in, and so the pads' names. The router orders its work by net, so a swap of two names is enough to start
-the route from another state. Since d78b0c4 the pairs are sorted by pin name (flow/eco_pairs.tcl). Run twice with
-that sort on the same database, the repair wrote the same database, byte for byte; against the run of e9ea3bb only
-the names of two pairs of pads differ (10 and 11, 25 and 26). The pad trim (flow/eco_trim.tcl) reads the same list. The ECO route itself
-was not repeated on a fixed input; the flow's main detailed route, which repeated in both runs, is the evidence that
-the router repeats at a fixed thread count.
+sorted by their STA handles, which are addresses that change from run to run; their order sets the order in which the
+pads go in, and so the pads' names. The router orders its work by net, so a swap of two names is enough to start the
+route from another state. Since d78b0c4 the pairs are sorted by pin name (flow/eco_pairs.tcl). Run twice with that
+sort on the same database, the repair wrote the same database, byte for byte; against the run of e9ea3bb only the
+names of two pairs of pads differ (10 and 11, 25 and 26). The pad trim (flow/eco_trim.tcl) reads the same list. The
+ECO route itself was not repeated on a fixed input; the flow's main detailed route, which repeated in both runs, is
+the evidence that the router repeats at a fixed thread count.
+
+Shift mode
+----------
+
+The clean run of e2e5680 (runs/signoff_8d0794e.rst) met every target but one path in shift mode at FF:
+
+::
+
+    FAIL  slack        59 of 60 items passed, 423 s
+            fail hold/shift/FF: -0.003302 ns (at least 0), mc_in_reset_q$_DFF_P_/QN to
+            u_cfg.u_sync_mc_in_reset.stage_q[0]$_SDFF_PN0_/D; 1 of 38177 endpoints miss, by 0.003302 ns in all
+
+In func the path crosses from mc_clk to cfg_clk into a synchronizer and has no hold relation. In shift both flops are
+on scan_clk, launched through mc_clk's controller at 171 ps and captured through cfg_clk's mux and seven pads at 239
+ps (FF), so the path has a hold check there. The repairs after the tree and at global route time every clock at once,
+but the route and the ECO's clock pads came after them, and the ECO repaired hold with the functional constraints
+only. Since 8d0794e the ECO's repair session has a third pass in shift mode. OpenROAD's resizer aborts once a second
+mode is read (``read_sdc -mode`` in the same session, tried on this database), so the pass turns the functional
+constraints into shift's in place: test_mode and scan_en at 1, the port pass's cut on register launches taken back,
+and no hold relation at the ports, as in the shift constraints. On the database of e2e5680 it found one endpoint under
+the 5 ps margin and put one buffer on it; shift hold then read +31.3 ps at SS and +7.2 ps at FF before the route.
+
+Routed again at 8d0794e on the same database, the block gave SIGNOFF PASS with hold at +1.7 ps at FF in every mode, on
+a path inside cfg_clk; the path of mc_in_reset_q is no longer among the worst of the shift report. The route after the
+pass moved the cfg_clk and core_clk pairs, and one ended at 20.0 ps against the limit of 20 ps
+(runs/signoff_8d0794e.rst).

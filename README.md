@@ -8,13 +8,13 @@ through the block and is checked against the regions in flight in one 900 MHz co
 level, `handaxe_pce`, in ASAP7 with nine SRAM macros, three functional clocks plus scan and three timing modes (func,
 shift, capture).
 
-It is not signed off. The clean `make signoff` of commit e9ea3bb (runs/signoff_e9ea3bb.rst), release 1.0, met every
-timing, clock, power-grid and layout target, and `signoff run` gave SIGNOFF OPEN on one item, the netlist-to-RTL
-proof on the register files' wdata_in[63]. That item was the design's: a register without a reset that synthesis
-removed. Commit 9716d13 mends it in the RTL, and the rtl check passes on the changed RTL's synthesized netlist
-(runs/rtl_proof.rst, "Tag bits in the RTL"). The layout of the changed RTL has not been rebuilt to the end: its clean
-run left three M5 Rect Only markers on the cfg_clk trunk after the ECO route and was stopped in the second route
-(runs/rebuild_9716d13.rst). Every routed figure below is therefore release 1.0's, from the RTL before the change.
+It is not signed off. Release 1.0 (runs/signoff_e9ea3bb.rst) met every target, and `signoff run` stayed open on the
+netlist-to-RTL proof alone, whose cause commit 9716d13 mends in the RTL. The layout of the changed RTL is the clean
+`make signoff` of commit e2e5680, with its hold ECO run again at commit 8d0794e on the same routed database
+(runs/signoff_8d0794e.rst). On it `signoff run` and `signoff run --release` give SIGNOFF PASS (29 passed), and every
+own check passes but one: at the registers between them, the latencies of cfg_clk and core_clk differ by up to 20.0 ps
+at SS, just over the specification's 20 ps (the check prints one decimal), so scripts/clock_skew.tcl fails
+(signoff/pending). The figures below come from that run.
 
 ![routed layout](runs/routed.png)
 
@@ -23,29 +23,30 @@ Targets against measured results
 
 | target | specification | measured | run |
 |---|---|---|---|
-| read checks per 1000 core_clk cycles | 1000 | 1000 | bench `test=workload`, sign-off run of e9ea3bb |
-| commands per 1000 mc_clk cycles | 1000 | 1000 | bench `test=workload`, sign-off run of e9ea3bb |
-| setup, routed, every mode at SS, TT, FF | met | +77.7 ps worst (SS) | runs/signoff_e9ea3bb.rst |
-| hold, routed, every mode at SS, TT, FF | met | +4.0 ps worst (FF) | runs/signoff_e9ea3bb.rst |
-| slew, capacitance, fanout | Liberty's and the SDC's | no pin over its limit | runs/signoff_e9ea3bb.rst |
-| static IR drop | 3% per rail | 1.63% VDD, 1.57% VSS (from the check's voltage files) | runs/signoff_e9ea3bb.rst, runs/ir_grid.rst |
-| DRC, LVS, routing | clean | pass | runs/signoff_e9ea3bb.rst |
-| clock insertion at SS | at most 350 ps | core_clk 339.7, mc_clk 306.3, cfg_clk 311.3 ps | runs/signoff_e9ea3bb.rst |
-| clock skew with SRAM pins | at most 80 ps | core_clk 71.0, mc_clk 53.0 ps (SS) | runs/signoff_e9ea3bb.rst |
-| cfg_clk against core_clk at the registers between them | within 20 ps | up to 17.4 ps, mean 2.9 ps (SS) | runs/signoff_e9ea3bb.rst |
-| OCC pulses, routed, SDF at SS and FF | two a capture, phases at least 45% | 10 of 10 captures, narrowest low 521 ps (core) | runs/signoff_e9ea3bb.rst |
-| SLVT share | at most 25% of cells | 13.1% | runs/signoff_e9ea3bb.rst |
-| scan shift through every chain | pattern out with length and inversion | 24 of 24 chains, longest 820 flops | runs/signoff_e9ea3bb.rst |
-| power on the workload | none given | 79.3 mW | runs/signoff_e9ea3bb.rst |
-| placed instances | about 50,000 (estimate); corrected plan 78,000 before the tree | 77,299 before the tree, 83,523 routed | runs/signoff_e9ea3bb.rst |
-| hold buffers | 3,000 (corrected plan) | 1,704 (1,386 after the tree, 108 at global route, 210 in the ECO), and 27 clock pads | runs/signoff_e9ea3bb.rst |
-| starting utilization | 52% | 52.2% of the frozen core (die 176.256 x 220.32 um), 54.6% routed | runs/signoff_e9ea3bb.rst |
-| outline | 1.25 times as tall as wide, die at most 39,000 um2 | 1.25, 38,833 um2 | runs/signoff_e9ea3bb.rst |
-| mutants caught | 85% of 30, 70% of 20 in control | 97% (29 of 30), 100% (20 of 20); survivor 21 has no legal test at the ports | runs/signoff_e9ea3bb.rst |
-| RTL coverage | 90% lines and branches | 99.8% of lines and branches; the one uncovered branch is xlat's unreachable state default | runs/signoff_e9ea3bb.rst |
-| CI | about 20 minutes | 1,167 s (19 min) for commit aade60f; 1,753 s for ee7fdfd on 4 cores beside a flow run | .ci/run on a clean checkout |
+| read checks per 1000 core_clk cycles | 1000 | 1000 | bench `test=workload`, sign-off run of 8d0794e |
+| commands per 1000 mc_clk cycles | 1000 | 1000 | bench `test=workload`, sign-off run of 8d0794e |
+| setup, routed, every mode at SS, TT, FF | met | +62.8 ps worst (SS) | runs/signoff_8d0794e.rst |
+| hold, routed, every mode at SS, TT, FF | met | +1.7 ps worst (FF) | runs/signoff_8d0794e.rst |
+| slew, capacitance, fanout | Liberty's and the SDC's | no pin over its limit | runs/signoff_8d0794e.rst |
+| static IR drop | 3% per rail | 1.66% VDD, 1.59% VSS (from the check's voltage files) | runs/signoff_8d0794e.rst, runs/ir_grid.rst |
+| DRC, LVS, routing | clean | pass | runs/signoff_8d0794e.rst |
+| clock insertion at SS | at most 350 ps | core_clk 335.4, mc_clk 305.6, cfg_clk 321.7 ps | runs/signoff_8d0794e.rst |
+| clock skew with SRAM pins | at most 80 ps | core_clk 66.7, mc_clk 51.7 ps (SS) | runs/signoff_8d0794e.rst |
+| cfg_clk against core_clk at the registers between them | within 20 ps | **missed**: up to 20.0 ps, mean 4.7 ps (SS); 17.4 ps in release 1.0 | runs/signoff_8d0794e.rst |
+| OCC pulses, routed, SDF at SS and FF | two a capture, phases at least 45% | 10 of 10 captures, narrowest low 523 ps (core) | runs/signoff_8d0794e.rst |
+| SLVT share | at most 25% of cells | 12.1% | runs/signoff_8d0794e.rst |
+| scan shift through every chain | pattern out with length and inversion | 24 of 24 chains, longest 820 flops | runs/signoff_8d0794e.rst |
+| power on the workload | none given | 78.9 mW | runs/signoff_8d0794e.rst |
+| placed instances | about 50,000 (estimate); corrected plan 78,000 before the tree | 78,885 routed logic cells (taps, fill and decaps left out) | runs/signoff_8d0794e.rst |
+| hold buffers | 3,000 (corrected plan) | 1,524 (1,486 after the tree, 38 at global route), and 106 cells added or resized in the ECO with 19 clock pads | runs/signoff_8d0794e.rst |
+| starting utilization | 52% | 52.2% of the frozen core (die 176.256 x 220.32 um), 54.7% routed | runs/signoff_8d0794e.rst |
+| outline | 1.25 times as tall as wide, die at most 39,000 um2 | 1.25, 38,833 um2 | runs/signoff_8d0794e.rst |
+| mutants caught | 85% of 30, 70% of 20 in control | 97% (29 of 30), 100% (20 of 20); survivor 21 has no legal test at the ports | runs/signoff_8d0794e.rst |
+| RTL coverage | 90% lines and branches | 99.8% of lines and branches; the one uncovered branch is xlat's unreachable state default | runs/signoff_8d0794e.rst |
+| CI | about 20 minutes | 1,167 s (19 min) for commit aade60f; 1,934 s for 9a6c67d on 3 cores beside a flow run | .ci/run on a clean checkout |
 
-Every routed figure comes from the clean sign-off run of commit e9ea3bb, on its database after the hold ECO.
+Every routed figure comes from the clean sign-off run of commit e2e5680, on its database after the hold ECO of commit
+8d0794e. Release 1.0's figures are in runs/signoff_e9ea3bb.rst.
 
 The figures rest on the kit's typical-only SRAM views, derated by 10%, so the SRAM paths are estimates.
 
@@ -79,8 +80,8 @@ flops, placement with stitched chains), then the placed checks in every mode (un
 constraints, illegal macros, unconnected supplies), the floorplan and scan check, `signoff run --early` on the placed
 database, and the same own checks on deliberately damaged copies, each of which must fail. `.ci/run` on a clean
 checkout of commit 7bc8a91 took 1,379 s, of commit e9ea3bb, on three cores beside a flow run on the other twelve,
-1,755 s, of commit aade60f 1,167 s, and of commit ee7fdfd, on four cores beside a flow run, 1,753 s (6 of 6 passed
-each time).
+1,755 s, of commit aade60f 1,167 s, of commit ee7fdfd, on four cores beside a flow run, 1,753 s, and of commit
+9a6c67d, on three cores beside a flow run, 1,934 s (6 of 6 passed each time).
 
 Other targets: `make model` (both Murphi models, about 70 s; `make -C model unfixed` shows the counterexamples on the
 old rules), `make cases` (regenerates tests/cases from the reference model), `make bench`, `make mutants`, `make
@@ -92,8 +93,8 @@ Sign-off
 `make signoff` rebuilds the layout from a clean checkout to GDS (synthesis, floorplan, placement, clock tree, global
 and detailed route, the hold ECO on the routed database, fill), then runs `signoff run signoff/handaxe_pce.toml` and
 every own check on the result. No step stops the others, and the status of each is printed at the end. `NUM_CORES` and
-`FLOW_CPUS` set the flow's threads and cores. On 14 threads (run of e9ea3bb) the GDS took 3 h 20 min, of it the two
-detailed routes about 1 h 15 min each at up to 36 GB, and the checks 45 min more. The own checks cover the targets
+`FLOW_CPUS` set the flow's threads and cores. On 14 threads (run of e2e5680) the GDS took 2 h 41 min, of it the two
+detailed routes about 1 h each at up to 36.8 GB, and the checks 26 min more. The own checks cover the targets
 that the command does not measure:
 
 | check | target | make target |
@@ -107,13 +108,15 @@ that the command does not measure:
 | scripts/check_views.tcl | the abstract and Liberty in a small top: routed to and across, timed against flat timing at SS and FF | `handoff-checked` |
 
 The hold ECO runs on the routed database: extraction in a session of its own (flow/eco_extract.tcl), clock pads and
-hold repair (flow/eco_hold.tcl, flow/eco_clock.tcl), a detailed route of every net but the supplies again on the
+hold repair in func and then in shift (flow/eco_hold.tcl, flow/eco_clock.tcl), a detailed route of every net but the supplies again on the
 global route's guides (flow/eco_route.tcl), rounds of a second route of both nets of any marker left where a changed
 net meets an untouched one (flow/eco_clean.tcl), and a threshold-voltage trim of the clock pads on the extracted
 result (flow/eco_trim.tcl). Its causes, fixes and figures are in runs/eco_hold.rst. Until d78b0c4 the ECO did not
 repeat at a fixed thread count: two clock pads could swap names from run to run, and the ECO route's first pass then
 read 30,415 or 30,401 violations in two runs of release 1.0. The pads now go in by pin name, and the repair writes the
-same database each time (runs/eco_hold.rst, "Repeatability").
+same database each time (runs/eco_hold.rst, "Repeatability"). The shift pass came in with 8d0794e, after a
+shift-mode hold path between mc_clk's and cfg_clk's domains missed by 3.3 ps at FF (runs/eco_hold.rst, "Shift
+mode").
 
 Each of the own checks was seen to fail on a damaged input. The IR feed points in the sign-off configuration come from
 `scripts/feed_points.py` and follow the floorplan, so they are regenerated when the outline changes.
@@ -136,7 +139,8 @@ queue_write_command[63]`. That register had no reset and, at depth 24, a constan
 power up with a 1 on the register files' wdata_in[63] where the netlist could not. Region tags now hold only
 $clog2(TRACKER_DEPTH) bits from the tracker to the register files' write data, and the command word's tag bits above
 them are constant zero. Ports, the command word format and the macros are unchanged; synthesis gives 74,467 cells with
-the same flops, and the rtl check passes on the synthesized netlist (runs/rtl_proof.rst, "Tag bits in the RTL").
+the same flops, and the rtl check passes on the synthesized netlist (runs/rtl_proof.rst, "Tag bits in the RTL"). It passes on the routed
+netlist of the run of e2e5680 as well (runs/signoff_8d0794e.rst).
 
 Open items are listed in signoff/pending.
 
