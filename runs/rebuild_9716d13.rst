@@ -64,8 +64,8 @@ route's DRC report). Double width is also missing from both layers' width tables
 160, 288 nm and on), though neither the router nor sign-off reported a marker for it.
 
 Commit e2e5680 makes the trunk rule three tracks wide, 120 nm on M5 and 160 nm on M6, the next width in each table,
-at the same double spacing. Every default via landing then lies inside the wire's end. The clean run of e2e5680
-tests it (runs/README.rst).
+at the same double spacing. Every default via landing then lies inside the wire's end. In the clean run of e2e5680
+no pass of either route showed a Rect Only marker (runs/signoff_8d0794e.rst).
 
 Not measured
 ------------
