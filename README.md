@@ -81,7 +81,8 @@ constraints, illegal macros, unconnected supplies), the floorplan and scan check
 database, and the same own checks on deliberately damaged copies, each of which must fail. `.ci/run` on a clean
 checkout of commit 7bc8a91 took 1,379 s, of commit e9ea3bb, on three cores beside a flow run on the other twelve,
 1,755 s, of commit aade60f 1,167 s, of commit ee7fdfd, on four cores beside a flow run, 1,753 s, and of commit
-9a6c67d, on three cores beside a flow run, 1,934 s, and of commit 47a19f0 1,297 s (6 of 6 passed each time).
+9a6c67d, on three cores beside a flow run, 1,934 s, and of commit 47a19f0, alone, 1,297 s (6 of 6 passed each
+time).
 
 Other targets: `make model` (both Murphi models, about 70 s; `make -C model unfixed` shows the counterexamples on the
 old rules), `make cases` (regenerates tests/cases from the reference model), `make bench`, `make mutants`, `make
@@ -108,15 +109,14 @@ that the command does not measure:
 | scripts/check_views.tcl | the abstract and Liberty in a small top: routed to and across, timed against flat timing at SS and FF | `handoff-checked` |
 
 The hold ECO runs on the routed database: extraction in a session of its own (flow/eco_extract.tcl), clock pads and
-hold repair in func and then in shift (flow/eco_hold.tcl, flow/eco_clock.tcl), a detailed route of every net but the supplies again on the
-global route's guides (flow/eco_route.tcl), rounds of a second route of both nets of any marker left where a changed
-net meets an untouched one (flow/eco_clean.tcl), and a threshold-voltage trim of the clock pads on the extracted
-result (flow/eco_trim.tcl). Its causes, fixes and figures are in runs/eco_hold.rst. Until d78b0c4 the ECO did not
-repeat at a fixed thread count: two clock pads could swap names from run to run, and the ECO route's first pass then
-read 30,415 or 30,401 violations in two runs of release 1.0. The pads now go in by pin name, and the repair writes the
-same database each time (runs/eco_hold.rst, "Repeatability"). The shift pass came in with 8d0794e, after a
-shift-mode hold path between mc_clk's and cfg_clk's domains missed by 3.3 ps at FF (runs/eco_hold.rst, "Shift
-mode").
+hold repair in func and then in shift (flow/eco_hold.tcl, flow/eco_clock.tcl), a detailed route of every net but the
+supplies again on the global route's guides (flow/eco_route.tcl), rounds of a second route of both nets of any marker
+left where a changed net meets an untouched one (flow/eco_clean.tcl), and a threshold-voltage trim of the clock pads
+on the extracted result (flow/eco_trim.tcl). Its causes, fixes and figures are in runs/eco_hold.rst. Until d78b0c4 the
+ECO did not repeat at a fixed thread count: two clock pads could swap names from run to run, and the ECO route's first
+pass then read 30,415 or 30,401 violations in two runs of release 1.0. The pads now go in by pin name, and the repair
+writes the same database each time (runs/eco_hold.rst, "Repeatability"). The shift pass came in with 8d0794e, after a
+shift-mode hold path between mc_clk's and cfg_clk's domains missed by 3.3 ps at FF (runs/eco_hold.rst, "Shift mode").
 
 Each of the own checks was seen to fail on a damaged input. The IR feed points in the sign-off configuration come from
 `scripts/feed_points.py` and follow the floorplan, so they are regenerated when the outline changes.
@@ -133,14 +133,14 @@ Synthesis has run with -nofsm since commit 94bcc1c, so that state machines keep 
 netlist-to-RTL proof, and at TRACKER_DEPTH 24 it gave 74,489 cells. Floorplans after the freeze keep its core
 (flow/floorplan.py), so the pins and the IR feed points stay where they are.
 
-One change came after the freeze, in commit 9716d13. Its reason is the rtl check's report on the clean run of
-e9ea3bb: `fail macros: 4 of 1437 macro inputs differ from the RTL` and `1 registers of the RTL have no partner:
+One change came after the freeze, in commit 9716d13. Its reason is the rtl check's report on the clean run of e9ea3bb:
+`fail macros: 4 of 1437 macro inputs differ from the RTL` and `1 registers of the RTL have no partner:
 queue_write_command[63]`. That register had no reset and, at depth 24, a constant 0 at its input, so the RTL could
 power up with a 1 on the register files' wdata_in[63] where the netlist could not. Region tags now hold only
 $clog2(TRACKER_DEPTH) bits from the tracker to the register files' write data, and the command word's tag bits above
 them are constant zero. Ports, the command word format and the macros are unchanged; synthesis gives 74,467 cells with
-the same flops, and the rtl check passes on the synthesized netlist (runs/rtl_proof.rst, "Tag bits in the RTL"). It passes on the routed
-netlist of the run of e2e5680 as well (runs/signoff_8d0794e.rst).
+the same flops, and the rtl check passes on the synthesized netlist (runs/rtl_proof.rst, "Tag bits in the RTL"). It
+passes on the routed netlist of the run of e2e5680 as well (runs/signoff_8d0794e.rst).
 
 Open items are listed in signoff/pending.
 
