@@ -51,7 +51,7 @@ foreach pin $sram_pins {
 # cfg_clk registers and their core_clk partners
 # Every start register of an end counts: a read mux's end pairs with each register that it selects, and a pad
 # chosen against one of them alone left the end 31.0 ps from another (ECO run of f625a45).
-# Each pair's latency difference ends within ECO_MATCH_LIMIT. The earlier register of the worst pair gets a pad,
+# Each pair's latency difference ends within ECO_PLAN_LIMIT. The earlier register of the worst pair gets a pad,
 # together with the early partner of any of its pairs that the pad would push out of the limit, when no pair of
 # theirs then leaves the limit.
 proc shift_latency { pins delay } {
@@ -63,7 +63,7 @@ proc pairs_outside { pins } {
   set outside {}
   foreach pair $::pairs {
     foreach pin $pins {
-      if { $pin in $pair && abs([pair_difference $pair]) > $::env(ECO_MATCH_LIMIT) } {
+      if { $pin in $pair && abs([pair_difference $pair]) > $::env(ECO_PLAN_LIMIT) } {
         lappend outside $pair
         break
       }
@@ -72,7 +72,7 @@ proc pairs_outside { pins } {
   return $outside
 }
 proc match_pairs {} {
-  set limit $::env(ECO_MATCH_LIMIT)
+  set limit $::env(ECO_PLAN_LIMIT)
   set refused {}
   while { 1 } {
     set worst ""
@@ -143,7 +143,7 @@ while { 1 } {
   }
   set worst_difference [worst_pair_difference]
   utl::info FLW 52 [format "round %d: worst pair difference %.1f ps as timed with the pads" $round $worst_difference]
-  if { ![dict size $pads] || $worst_difference <= $::env(ECO_MATCH_LIMIT) || $round == $::env(ECO_PAD_ROUNDS) } {
+  if { ![dict size $pads] || $worst_difference <= $::env(ECO_PLAN_LIMIT) || $round == $::env(ECO_PAD_ROUNDS) } {
     break
   }
   set pads [dict create]

@@ -1,7 +1,9 @@
-# Clock pad threshold voltages on the routed block
+# Clock buffer threshold voltages on the routed block
 # The repair session plans the pads without parasitics on their own nets, which left the worst cfg_clk and core_clk
-# pair of the ECO run of b0c6725 at 20.3 ps against a plan of -1.7 ps. Here, on the extracted route, the early pad of
-# a pair outside ECO_MATCH_LIMIT takes a slower threshold voltage: the same footprint, pins and wires.
+# pair of the ECO run of b0c6725 at 20.3 ps against a plan of -1.7 ps. Here, on the extracted route, the early
+# register of a pair outside ECO_MATCH_LIMIT gets a slower threshold voltage in a clock buffer in front of it: the same
+# footprint, pins and wires. Its pads come first, then the tree buffer that drives them or the register itself, since
+# a register without a pad went from within the plan to 20.0 ps in the ECO run of 8d0794e.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
@@ -16,10 +18,50 @@ proc hold_slack {} {
   return [get_property $path slack]
 }
 
-proc clock_pad { pin } {
-  set driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction==output"]
-  set cell [get_full_name [get_cells -of_objects $driver]]
-  return [expr { [string match clock_pad_eco_* $cell] ? $cell : "" }]
+proc setup_slack {} {
+  set path [lindex [find_timing_paths -path_delay max -sort_by_slack] 0]
+  return [get_property $path slack]
+}
+
+# The ECO's pads in front of a clock pin, nearest first, then the tree buffer ahead of them
+proc clock_buffers { pin } {
+  set buffers {}
+  while { 1 } {
+    set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction==output"]
+    if { ![llength $driver] } {
+      break
+    }
+    set cell [get_cells -of_objects $driver]
+    if { ![string match BUFx*_ASAP7_75t_* [get_property $cell ref_name]] } {
+      break
+    }
+    lappend buffers [get_full_name $cell]
+    if { ![string match clock_pad_eco_* [get_full_name $cell]] } {
+      break
+    }
+    set pin [get_pins -of_objects $cell -filter "direction==input"]
+  }
+  return $buffers
+}
+
+# Latest register clock pin of each clock, before any swap
+set latest_register [dict create]
+dict for {pin time} $latency {
+  set clock [functional_clock $pin]
+  if { ![dict exists $latest_register $clock] || $time > [dict get $latest_register $clock] } {
+    dict set latest_register $clock $time
+  }
+}
+proc after_latest { cell } {
+  set net [get_nets -of_objects [get_pins -of_objects [get_cells $cell] -filter "direction==output"]]
+  foreach sink [get_pins -of_objects $net -filter "direction==input"] {
+    set clock [functional_clock $sink]
+    if { [dict exists $::latest_register $clock]
+         && [get_property $sink arrival_max_rise] > [dict get $::latest_register $clock] } {
+      return 1
+    }
+  }
+  return 0
 }
 
 proc time_pairs {} {
@@ -54,34 +96,39 @@ while { 1 } {
   }
   lassign $worst cfg core
   set early [expr { $worst_difference > 0 ? $cfg : $core }]
-  set pad [clock_pad $early]
-  set threshold ""
-  if { $pad ne "" } {
-    set master [get_property [get_cells $pad] ref_name]
-    regexp {^(.*)(_[A-Z]+)$} $master -> base threshold
-  }
-  if { ![dict exists $slower $threshold] } {
-    utl::info FLW 58 [format "%s: no slower pad, pair difference %.1f ps" [get_full_name $early] $worst_difference]
-    lappend refused $worst
-    continue
-  }
-  # A swap stands when the pair comes nearer, no other pair leaves the limit and hold gets no worse below zero.
-  set before_outside [llength [outside]]
+  # A swap stands when the pair comes nearer, no pair leaves the limit, no sink of the buffer ends after its clock's
+  # latest register, and neither slack gets worse below zero.
+  set before_outside [outside]
   set before_hold [hold_slack]
-  replace_cell $pad $base[dict get $slower $threshold]
-  time_pairs
-  set hold [hold_slack]
-  if { abs([pair_difference $worst]) < abs($worst_difference) && [llength [outside]] <= $before_outside
-       && $hold >= min($before_hold, 0) } {
-    incr swapped
-    utl::info FLW 59 [format "%s to %s: pair difference %.1f to %.1f ps, hold %.1f ps" $pad \
-      $base[dict get $slower $threshold] $worst_difference [pair_difference $worst] $hold]
-  } else {
-    replace_cell $pad $master
+  set before_setup [setup_slack]
+  set done 0
+  foreach buffer [clock_buffers $early] {
+    set master [get_property [get_cells $buffer] ref_name]
+    if { ![regexp {^(.*)(_[A-Z]+)$} $master -> base threshold] || ![dict exists $slower $threshold] } {
+      continue
+    }
+    set target $base[dict get $slower $threshold]
+    replace_cell $buffer $target
     time_pairs
-    utl::info FLW 58 [format "%s: no swap, pair difference %.1f ps" $pad $worst_difference]
+    set hold [hold_slack]
+    set setup [setup_slack]
+    set left [lmap pair [outside] { expr { $pair in $before_outside ? [continue] : $pair } }]
+    if { abs([pair_difference $worst]) < abs($worst_difference) && ![llength $left] && ![after_latest $buffer]
+         && $hold >= min($before_hold, 0) && $setup >= min($before_setup, 0) } {
+      incr swapped
+      set done 1
+      utl::info FLW 59 [format "%s to %s: pair difference %.1f to %.1f ps, hold %.1f ps, setup %.1f ps" $buffer \
+        $target $worst_difference [pair_difference $worst] $hold $setup]
+      break
+    }
+    replace_cell $buffer $master
+    time_pairs
+    utl::info FLW 58 [format "%s: no swap to %s, pair difference %.1f ps" $buffer $target $worst_difference]
+  }
+  if { !$done } {
+    utl::info FLW 58 [format "%s: no slower buffer, pair difference %.1f ps" [get_full_name $early] $worst_difference]
     lappend refused $worst
   }
 }
-utl::info FLW 60 [format "%d pads swapped, worst pair difference %.1f ps" $swapped [worst_pair_difference]]
+utl::info FLW 60 [format "%d buffers swapped, worst pair difference %.1f ps" $swapped [worst_pair_difference]]
 write_db $::env(RESULTS_DIR)/5_7_eco_trim.odb
