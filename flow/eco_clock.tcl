@@ -8,6 +8,8 @@ set pad_master [[ord::get_db] findMaster $::env(CTS_BUF_LIST)]
 set pad_delay $::env(CLOCK_PAD_DELAY)
 set skew_limit 80.0
 set ::eco_pads 0
+# First pad in front of each moved pin
+set ::moved_pins [dict create]
 
 proc insert_clock_pad { pin } {
   set block [ord::get_db_block]
@@ -15,6 +17,9 @@ proc insert_clock_pad { pin } {
   set net [$iterm getNet]
   lassign [$iterm getAvgXY] found x y
   set name clock_pad_eco_[incr ::eco_pads]
+  if { ![dict exists $::moved_pins [get_full_name $pin]] } {
+    dict set ::moved_pins [get_full_name $pin] $name
+  }
   set pad [odb::dbInst_create $block $::pad_master $name]
   set output [odb::dbNet_create $block ${name}_net]
   $output setSigType CLOCK
@@ -115,12 +120,46 @@ proc match_pairs {} {
   }
 }
 
+# Extracted parasitics with the pads
+# A pad stands where its pin was, so the old net's wire to the pin ends at the pad's input. Left on the moved pin,
+# that wire was dropped (STA-1651), and the pads' latencies read early by the wire's delay: 14.1 ps at FF in front of
+# u_cfg.refill_bank[0], whose hold path missed by 8.9 ps once routed (clean run of f85ce57).
+proc padded_spef {} {
+  set file [open $::env(RESULTS_DIR)/$::eco_spef]
+  fconfigure $file -translation binary
+  set text [read $file]
+  close $file
+  set replacements {}
+  set entries {}
+  set index 900000000
+  dict for {pin pad} $::moved_pins {
+    set slash [string last / $pin]
+    set instance [regsub -all {[^A-Za-z0-9_]} [string range $pin 0 [expr { $slash - 1 }]] {\\&}]
+    set port [string range $pin [expr { $slash + 1 }] end]
+    set end [string first " $instance\n" $text]
+    set start [expr { [string last "\n*" $text $end] + 2 }]
+    if { $end < 0 || ![string is integer -strict [string range $text $start [expr { $end - 1 }]]] } {
+      utl::error FLW 61 "$pin is not in $::eco_spef's name map"
+    }
+    set number [string range $text $start [expr { $end - 1 }]]
+    incr index
+    lappend replacements " *$number:$port " " *$index:A "
+    append entries "*$index $pad\n"
+  }
+  set padded $::env(RESULTS_DIR)/[file rootname $::eco_spef]_padded.spef
+  set file [open $padded w]
+  fconfigure $file -translation binary
+  puts -nonewline $file [string map [list "*NAME_MAP\n" "*NAME_MAP\n$entries" {*}$replacements] $text]
+  close $file
+  return $padded
+}
+
 # Rounds of pads
 # A pad's delay depends on its load and on the wire that it leaves on the old net, so each round after the first
 # starts from the latencies as timed with the pads before it.
 # The moved pins' old nets lose their extracted parasitics with the pads, which put those nets' sinks 15 ps early and
 # let the hold repair pass an SRAM input that sign-off failed (ECO run of f625a45). Read again, each old net keeps its
-# extracted wire, and the pads' own short nets have none. STA-1651 names each moved pin.
+# extracted wire, now ending at the first pad in front of each moved pin, and the pads' own short nets have none.
 set round 1
 while { 1 } {
   match_pairs
@@ -132,8 +171,9 @@ while { 1 } {
     }
   }
   if { [dict size $pads] } {
+    set padded [padded_spef]
     foreach corner $::env(CORNERS) {
-      read_spef -corner $corner $::env(RESULTS_DIR)/$::eco_spef
+      read_spef -corner $corner $padded
     }
   }
   foreach pair $pairs {

@@ -52,8 +52,8 @@ eco: route
 	$(MAKE) --no-print-directory do-eco
 
 do-eco:
-	rm -f $(FLOW_RESULTS)/5_4_eco_hold.spef $(FLOW_RESULTS)/5_4_eco_placed.odb $(FLOW_RESULTS)/5_4_eco_hold.odb \
-	  $(FLOW_RESULTS)/5_6_eco_clean*.odb $(FLOW_RESULTS)/5_7_eco_trim.spef $(FLOW_RESULTS)/5_7_eco_trim.odb
+	rm -f $(FLOW_RESULTS)/5_4_eco_hold.spef $(FLOW_RESULTS)/5_4_eco_hold_padded.spef $(FLOW_RESULTS)/5_4_eco_placed.odb \
+	  $(FLOW_RESULTS)/5_4_eco_hold.odb $(FLOW_RESULTS)/5_6_eco_clean*.odb $(FLOW_RESULTS)/5_7_eco_trim.spef $(FLOW_RESULTS)/5_7_eco_trim.odb
 	$(ORFS) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_extract \
 	  ECO_EXTRACT_DB=5_2_route.odb ECO_EXTRACT_SPEF=5_4_eco_hold.spef
 	$(ORFS) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/eco_hold.tcl RUN_LOG_NAME_STEM=5_4_eco_hold
