@@ -184,6 +184,7 @@ set extremes {}
 set latest_sink [dict create]
 foreach clock $clocks {
   set all {}
+  set behind {}
   foreach group {register controller sram} {
     set times {}
     dict for {pin entry} $latency {
@@ -199,6 +200,9 @@ foreach clock $clocks {
       note [format "%-9s %-11s %7d %9s %9s %8s" $clock $group [llength $times] [ps $high] [ps $low] [ps [expr { $high - $low }]]]
     }
     lappend all {*}$times
+    if { $group ne "controller" } {
+      lappend behind {*}$times
+    }
   }
   if { ![llength $all] } {
     fail "$clock reaches no sink"
@@ -222,7 +226,10 @@ foreach clock $clocks {
   }
   note [format "%-9s %-11s %7d %9s %9s %8s  %s" $clock all [llength $all] [ps $high] [ps $low] [ps $skew] [join $verdict ", "]]
   lappend extremes "$clock latest $latest, earliest $earliest"
-  dict set latest_sink $clock $latest
+  # The controllers' own flops take the clock ahead of them, and can be the latest by a fraction of a picosecond.
+  if { [llength $behind] } {
+    dict set latest_sink $clock [lindex [lsort -real -index 0 $behind] end 1]
+  }
 }
 foreach line $extremes {
   note $line
@@ -231,7 +238,7 @@ if { $corner eq "fast" } {
   note "insertion is judged at the slow corner only"
 }
 
-# Insertion by segment, on the path to each clock's latest sink
+# Insertion by segment, on the path to the latest sink behind each clock's controller
 proc clock_path { sink clock } {
   set points {}
   set pin [sta::find_pin $sink]
