@@ -116,6 +116,9 @@ export ECO_MATCH_LIMIT = 17
 # The pads are planned before their nets are routed. A register without a pad moved from within the plan (16.0 ps at
 # most) to 20.0 ps in the routed ECO run of 8d0794e, so the plan keeps that much inside the trim's limit.
 export ECO_PLAN_LIMIT = 13
+# Hold after the ECO route, mended by threshold voltage, and the setup slack that the swaps must leave
+export ECO_TRIM_HOLD_MARGIN = 2
+export ECO_TRIM_SETUP_GUARD = 30
 # Passes 0 and 1 of each round of the second route. Its later passes would work only on the markers of untouched
 # wires.
 export ECO_CLEAN_END_ITERATION = 1

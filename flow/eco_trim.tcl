@@ -131,4 +131,48 @@ while { 1 } {
   }
 }
 utl::info FLW 60 [format "%d buffers swapped, worst pair difference %.1f ps" $swapped [worst_pair_difference]]
+
+# Hold on the extracted route
+# The ECO route lays every wire again, and an endpoint that the repair left inside ECO_HOLD_MARGIN can end below 0:
+# -0.5 ps at FF at an SRAM input in the ECO run of 919b7af. A cell on such a path takes a slower threshold voltage,
+# the first from the endpoint back, when the worst setup slack stays at least ECO_TRIM_SETUP_GUARD. Macros have no
+# threshold voltage suffix and stay.
+proc data_cells { path } {
+  set cells {}
+  foreach point [get_property $path points] {
+    set pin [get_property $point pin]
+    if { [get_property $pin direction] eq "output" } {
+      set cells [linsert $cells 0 [get_full_name [get_cells -of_objects $pin]]]
+    }
+  }
+  return $cells
+}
+set hold_swapped 0
+foreach path [find_timing_paths -path_delay min -slack_max $::env(ECO_TRIM_HOLD_MARGIN) \
+    -group_path_count 1000 -endpoint_path_count 1] {
+  set endpoint [get_full_name [get_property $path endpoint]]
+  foreach cell [data_cells $path] {
+    set slack [get_property [lindex [find_timing_paths -path_delay min -to $endpoint] 0] slack]
+    if { $slack >= $::env(ECO_TRIM_HOLD_MARGIN) } {
+      break
+    }
+    set master [get_property [get_cells $cell] ref_name]
+    if { ![regexp {^(.*)(_[A-Z]+)$} $master -> base threshold] || ![dict exists $slower $threshold] } {
+      continue
+    }
+    set target $base[dict get $slower $threshold]
+    replace_cell $cell $target
+    set after [get_property [lindex [find_timing_paths -path_delay min -to $endpoint] 0] slack]
+    set setup [setup_slack]
+    if { $after > $slack && $setup >= $::env(ECO_TRIM_SETUP_GUARD) } {
+      incr hold_swapped
+      utl::info FLW 62 [format "%s to %s: hold at %s %.1f to %.1f ps, setup %.1f ps" $cell $target $endpoint \
+        $slack $after $setup]
+    } else {
+      replace_cell $cell $master
+    }
+  }
+}
+utl::info FLW 63 [format "%d cells swapped for hold, hold %.1f ps, setup %.1f ps" $hold_swapped [hold_slack] \
+  [setup_slack]]
 write_db $::env(RESULTS_DIR)/5_7_eco_trim.odb
