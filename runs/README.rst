@@ -18,13 +18,16 @@ signoff_e9ea3bb        e9ea3bb    routed, ECO  +77.7 ps         0       +4.0    
 rebuild_9716d13        9716d13    ECO route    +58.3 ps (plan)  .       +15.0    .         12   38,833 (die)
 signoff_8d0794e        e2e5680    routed, ECO  +63.9 ps         0       -3.3     0         0    38,833 (die)
 signoff_8d0794e        8d0794e    ECO again    +62.8 ps         0       +1.7     0         0    38,833 (die)
+signoff_919b7af        f85ce57    routed, ECO  +63.0 ps         0       -7.7     0         0    38,833 (die)
+signoff_919b7af        919b7af    ECO again    +60.6 ps         0       -0.5     0         0    38,833 (die)
 =====================  =========  ===========  ===============  ======  =======  ========  ===  ============
 
 Slack at placement is with placement parasitics and ideal clocks, setup at SS (0.63 V, 100 C) in func mode with scan
 flops, 5% derates and 3% setup uncertainty, hold at FF. Area is synthesized cell area for the first run and the placed
 design area (cells, taps and macros) for the two placement runs. The tree trials' commit is that of the database they started from.
 
-The rebuild row is the ECO repair session's plan before its route, hold at FF, and its DRC column counts the markers
+The two rows of signoff_919b7af are one clean run of f85ce57 and its ECO run again at 919b7af on the same routed
+database; both miss hold at FF (runs/signoff_919b7af.rst). The rebuild row is the ECO repair session's plan before its route, hold at FF, and its DRC column counts the markers
 that the flow's detailed route left (3 after the ECO route); that run was stopped (runs/rebuild_9716d13.rst). The
 two rows of signoff_8d0794e are one clean run of e2e5680 and its ECO run again at 8d0794e on the same routed
 database; the first one's hold is a shift-mode path at FF. The
@@ -61,6 +64,10 @@ signoff_e9ea3bb    e9ea3bb    the same, whole block       339.7, 71.0 ps     306
 signoff_8d0794e    e2e5680    trunks three tracks wide    333.6, 64.5 ps     304.2, 50.9 ps     18.0 ps      1,524
 signoff_8d0794e    8d0794e    ECO again with a shift      335.4, 66.7 ps     305.6, 51.7 ps     20.0 ps      1,524
                               pass
+signoff_919b7af    f85ce57    pads planned to 13 ps,      337.3, 66.3 ps     303.0, 49.6 ps     15.4 ps      1,524
+                              trim of tree buffers
+signoff_919b7af    919b7af    ECO again, pad wires in     341.7, 73.5 ps     305.3, 51.7 ps     15.6 ps      1,524
+                              the repair's timing
 =================  =========  ==========================  =================  =================  ===========  ============
 
 The sign-off rows' tree figures are from the routed database with its SPEF, and their hold buffers are those of the
@@ -72,4 +79,4 @@ the run of f625a45, whose row gives the routed figures.
 Records: synth_depth32.rst, place_ci.rst, ci_1cff205.rst, cts_tree.rst, route_first.rst, signoff_first.rst,
 cts_balance.rst, cts_insertion.rst, ir_feed.rst, signoff_clean.rst, cts_structure.rst, hold_size.rst, ir_grid.rst,
 rtl_proof.rst, eco_hold.rst, signoff_890aba8.rst, signoff_7bc8a91.rst, signoff_f625a45.rst,
-signoff_b0c6725.rst, signoff_0bc63db.rst, signoff_e9ea3bb.rst, rebuild_9716d13.rst, signoff_8d0794e.rst.
+signoff_b0c6725.rst, signoff_0bc63db.rst, signoff_e9ea3bb.rst, rebuild_9716d13.rst, signoff_8d0794e.rst, signoff_919b7af.rst.

@@ -140,7 +140,9 @@ stage before its hold repair (flow/eco_clock.tcl), on the latencies of the extra
   BUFx12 pads between its own buffer and the pin, one for every CLOCK_PAD_DELAY (21 ps) short.
 * For the cfg_clk registers and their core_clk partners, the earlier register of the worst pair over
   ECO_MATCH_LIMIT (17 ps) gets a pad in front of its clock pin, together with the early partner of any pair that the
-  pad would push out; a move that leaves any of their pairs outside is refused.
+  pad would push out; a move that leaves any of their pairs outside is refused. Since f85ce57 the plan works to
+  ECO_PLAN_LIMIT (13 ps), and the trim on the extracted route keeps 17 ps (runs/eco_hold.rst, "Clock match after
+  the route").
 
 Decisions use 21 ps a pad, not the timer after each edit: a pin moved to a pad takes its old net's extracted
 parasitics away in the session, and the net's other sinks then read early. A first version that timed after each

@@ -425,3 +425,75 @@ Routed again at 8d0794e on the same database, the block gave SIGNOFF PASS with h
 a path inside cfg_clk; the path of mc_in_reset_q is no longer among the worst of the shift report. The route after the
 pass moved the cfg_clk and core_clk pairs, and one ended at 20.0 ps against the limit of 20 ps
 (runs/signoff_8d0794e.rst).
+
+Clock match after the route
+---------------------------
+
+In the ECO run of 8d0794e the trim found three pairs over 17 ps and swapped nothing, since none of their early
+registers had a pad: u_cfg.refill_bank[0] at 20.0 ps, u_cfg.refill_row[15] at 18.9 ps and u_cfg.refill_bank[1] at
+17.0 ps. The plan had left refill_bank[0] at 16.0 ps, inside the limit, and the route moved it by 4 ps. Two changes
+came in with f85ce57:
+
+* The plan works to ``ECO_PLAN_LIMIT`` (13 ps), 4 ps inside the trim's 17 ps.
+* The trim tries the early register's pads first, nearest first, then the tree buffer that drives them or the
+  register. A swap stands when the pair comes nearer, no pair that was inside the limit leaves it, no sink of the
+  buffer ends later than its clock's latest register before the trim, and neither setup nor hold gets worse below 0.
+
+Both were run on the databases of the run of e2e5680 with its ECO at 8d0794e, each in a session of its own:
+
+=============================================  =================================================================
+session                                         result
+=============================================  =================================================================
+plan on 5_2_route.odb with its extraction       28 pads in two rounds (19 before), worst pair 12.8 ps as timed
+                                                with the pads (16.0 ps before)
+trim on 5_6_eco_clean.odb with its extraction   clkbuf_3_3_0_cfg_clk_root_regs to LVT: 20.0 to 15.1 ps;
+                                                clkbuf_3_6_0_cfg_clk_root_regs to LVT: 17.0 to 12.5 ps; worst
+                                                pair 15.7 ps, hold +0.5 ps, setup +61.2 ps
+=============================================  =================================================================
+
+The trim session's slacks are the worst of both corners, loaded together; that database was not signed off with the
+swaps.
+
+In the clean run of f85ce57 (runs/signoff_919b7af.rst) the trim found 14 pairs over 17 ps after the route, the worst
+at 19.9 ps, and swapped seven cfg_clk tree buffers to LVT; the clock-skew check then read 15.4 ps at SS. Hold,
+however, missed at FF: -7.7 ps from u_cfg.timing0[9] to the scan input of u_cfg.refill_bank[0], in every mode. The
+trim session already read hold below -8.9 ps before its first swap, so the route, not the trim, had moved it.
+
+Pad wires in the repair
+-----------------------
+
+The repair session reads the extraction again once the pads are in. A pad stands where its pin was, so the old net's
+extracted wire runs to the pad's input, but the SPEF named the moved pin, which is no longer on that net. OpenSTA
+dropped that connection (STA-1651, 184 warnings in the run of f85ce57), and the pad's input took the driver's output
+time with no wire. Each padded register therefore read early by its wire's delay: 14.1 ps at FF from
+clkbuf_3_3_0_cfg_clk_root_regs to clock_pad_eco_15, the pad in front of refill_bank[0]. The repair left every FF hold
+path at +15.1 ps or more, and the one into that register was -7.7 ps once routed; the plan's later rounds also worked
+on early latencies.
+
+Since 919b7af, flow/eco_clock.tcl writes a copy of the extraction (5_4_eco_hold_padded.spef) in which each moved pin's
+node is the input of the first pad in front of it, under a name map entry of its own, and reads that copy. On the
+routed database of f85ce57 the session then gave no STA-1651, FF hold at -7.9 ps with the pads and before the repair,
+and 32 pads in three rounds, with the worst pair at 12.0 ps as timed.
+
+Routed again at 919b7af on the routed database of f85ce57, the ECO put in 32 pads in three rounds and 85 cells in
+all, and the trim swapped two cfg_clk tree buffers to LVT; the cfg_clk match read 15.6 ps at SS. Hold missed by
+0.5 ps at FF at one endpoint, u_desc_queue.u_ram.u_ram_high/wd_in[132] from u_desc_queue.port_data[388], which the
+repair had left above its 5 ps margin before the route (runs/signoff_919b7af.rst).
+
+Hold after the ECO route
+------------------------
+
+The ECO route lays every wire again, so no slack of the repair session is final. Since aebe06f the trim, after its
+pair swaps, takes each endpoint under ``ECO_TRIM_HOLD_MARGIN`` (2 ps) and gives the cells of its path, from the
+endpoint back, a slower threshold voltage one at a time, keeping a swap when the endpoint comes up and the worst setup
+slack stays at ``ECO_TRIM_SETUP_GUARD`` (30 ps) or more. Nothing is routed again. On the ECO database of 919b7af with
+its extraction (both corners loaded, 5 minutes on one thread):
+
+=============================================  ==============================
+swap                                           result
+=============================================  ==============================
+u_desc_queue.port_data[388] to RVT             wd_in[132] hold -0.5 to +9.0 ps
+=============================================  ==============================
+
+The worst hold was then +2.7 ps and the worst setup +58.8 ps. That database was not finished or signed off with the
+swap.

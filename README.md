@@ -9,12 +9,13 @@ level, `handaxe_pce`, in ASAP7 with nine SRAM macros, three functional clocks pl
 shift, capture).
 
 It is not signed off. Release 1.0 (runs/signoff_e9ea3bb.rst) met every target, and `signoff run` stayed open on the
-netlist-to-RTL proof alone, whose cause commit 9716d13 mends in the RTL. The layout of the changed RTL is the clean
-`make signoff` of commit e2e5680, with its hold ECO run again at commit 8d0794e on the same routed database
-(runs/signoff_8d0794e.rst). On it `signoff run` and `signoff run --release` give SIGNOFF PASS (29 passed), and every
-own check passes but one: at the registers between them, the latencies of cfg_clk and core_clk differ by up to 20.0 ps
-at SS, just over the specification's 20 ps (the check prints one decimal), so scripts/clock_skew.tcl fails
-(signoff/pending). The figures below come from that run.
+netlist-to-RTL proof alone, whose cause commit 9716d13 mends in the RTL. The newest layout is the clean `make
+signoff` of commit f85ce57, with its hold ECO run again at commit 919b7af on the same routed database
+(runs/signoff_919b7af.rst). It meets the cfg_clk match (15.6 ps against 20 ps), which the layout before it missed, and
+every check but one: `signoff run` gives SIGNOFF FAIL on a single hold path at FF, -0.5 ps into an SRAM's write data
+(u_desc_queue.u_ram.u_ram_high/wd_in[132]), and the own clock check fails on the same path. Commit aebe06f mends such
+misses after the ECO route by threshold voltage (+9.0 ps on that path, on that database); no run of it has been
+signed off yet. The figures below come from the run of 919b7af.
 
 ![routed layout](runs/routed.png)
 
@@ -23,29 +24,30 @@ Targets against measured results
 
 | target | specification | measured | run |
 |---|---|---|---|
-| read checks per 1000 core_clk cycles | 1000 | 1000 | bench `test=workload`, sign-off run of 8d0794e |
-| commands per 1000 mc_clk cycles | 1000 | 1000 | bench `test=workload`, sign-off run of 8d0794e |
-| setup, routed, every mode at SS, TT, FF | met | +62.8 ps worst (SS) | runs/signoff_8d0794e.rst |
-| hold, routed, every mode at SS, TT, FF | met | +1.7 ps worst (FF) | runs/signoff_8d0794e.rst |
-| slew, capacitance, fanout | Liberty's and the SDC's | no pin over its limit | runs/signoff_8d0794e.rst |
-| static IR drop | 3% per rail | 1.66% VDD, 1.59% VSS (from the check's voltage files) | runs/signoff_8d0794e.rst, runs/ir_grid.rst |
-| DRC, LVS, routing | clean | pass | runs/signoff_8d0794e.rst |
-| clock insertion at SS | at most 350 ps | core_clk 335.4, mc_clk 305.6, cfg_clk 321.7 ps | runs/signoff_8d0794e.rst |
-| clock skew with SRAM pins | at most 80 ps | core_clk 66.7, mc_clk 51.7 ps (SS) | runs/signoff_8d0794e.rst |
-| cfg_clk against core_clk at the registers between them | within 20 ps | **missed**: up to 20.0 ps, mean 4.7 ps (SS); 17.4 ps in release 1.0 | runs/signoff_8d0794e.rst |
-| OCC pulses, routed, SDF at SS and FF | two a capture, phases at least 45% | 10 of 10 captures, narrowest low 523 ps (core) | runs/signoff_8d0794e.rst |
-| SLVT share | at most 25% of cells | 12.1% | runs/signoff_8d0794e.rst |
-| scan shift through every chain | pattern out with length and inversion | 24 of 24 chains, longest 820 flops | runs/signoff_8d0794e.rst |
-| power on the workload | none given | 78.9 mW | runs/signoff_8d0794e.rst |
-| placed instances | about 50,000 (estimate); corrected plan 78,000 before the tree | 78,885 routed logic cells (taps, fill and decaps left out) | runs/signoff_8d0794e.rst |
-| hold buffers | 3,000 (corrected plan) | 1,524 (1,486 after the tree, 38 at global route), and 106 cells added or resized in the ECO with 19 clock pads | runs/signoff_8d0794e.rst |
-| starting utilization | 52% | 52.2% of the frozen core (die 176.256 x 220.32 um), 54.7% routed | runs/signoff_8d0794e.rst |
-| outline | 1.25 times as tall as wide, die at most 39,000 um2 | 1.25, 38,833 um2 | runs/signoff_8d0794e.rst |
-| mutants caught | 85% of 30, 70% of 20 in control | 97% (29 of 30), 100% (20 of 20); survivor 21 has no legal test at the ports | runs/signoff_8d0794e.rst |
-| RTL coverage | 90% lines and branches | 99.8% of lines and branches; the one uncovered branch is xlat's unreachable state default | runs/signoff_8d0794e.rst |
+| read checks per 1000 core_clk cycles | 1000 | 1000 | bench `test=workload`, sign-off run of 919b7af |
+| commands per 1000 mc_clk cycles | 1000 | 1000 | bench `test=workload`, sign-off run of 919b7af |
+| setup, routed, every mode at SS, TT, FF | met | +60.6 ps worst (SS) | runs/signoff_919b7af.rst |
+| hold, routed, every mode at SS, TT, FF | met | **missed**: -0.5 ps (FF) at u_desc_queue.u_ram.u_ram_high/wd_in[132], 1 endpoint; +9.0 ps with aebe06f's trim, not signed off | runs/signoff_919b7af.rst |
+| slew, capacitance, fanout | Liberty's and the SDC's | no pin over its limit | runs/signoff_919b7af.rst |
+| static IR drop | 3% per rail | 1.66% VDD, 1.59% VSS (from the check's voltage files) | runs/signoff_919b7af.rst, runs/ir_grid.rst |
+| DRC, LVS, routing | clean | pass | runs/signoff_919b7af.rst |
+| clock insertion at SS | at most 350 ps | core_clk 341.7, mc_clk 305.3, cfg_clk 328.3 ps | runs/signoff_919b7af.rst |
+| clock skew with SRAM pins | at most 80 ps | core_clk 73.5, mc_clk 51.7 ps (SS) | runs/signoff_919b7af.rst |
+| cfg_clk against core_clk at the registers between them | within 20 ps | up to 15.6 ps, mean 4.7 ps (SS); 20.0 ps in the run of 8d0794e | runs/signoff_919b7af.rst |
+| OCC pulses, routed, SDF at SS and FF | two a capture, phases at least 45% | 10 of 10 captures, narrowest low 522 ps (core) | runs/signoff_919b7af.rst |
+| SLVT share | at most 25% of cells | 12.1% | runs/signoff_919b7af.rst |
+| scan shift through every chain | pattern out with length and inversion | 24 of 24 chains, longest 820 flops | runs/signoff_919b7af.rst |
+| power on the workload | none given | 79.0 mW | runs/signoff_919b7af.rst |
+| placed instances | about 50,000 (estimate); corrected plan 78,000 before the tree | 78,864 routed logic cells (taps, fill and decaps left out) | runs/signoff_919b7af.rst |
+| hold buffers | 3,000 (corrected plan) | 1,524 (1,486 after the tree, 38 at global route), and 85 cells added or resized in the ECO with 32 clock pads | runs/signoff_919b7af.rst |
+| starting utilization | 52% | 52.2% of the frozen core (die 176.256 x 220.32 um), 54.7% routed | runs/signoff_919b7af.rst |
+| outline | 1.25 times as tall as wide, die at most 39,000 um2 | 1.25, 38,833 um2 | runs/signoff_919b7af.rst |
+| mutants caught | 85% of 30, 70% of 20 in control | 97% (29 of 30), 100% (20 of 20); survivor 21 has no legal test at the ports | runs/signoff_919b7af.rst |
+| RTL coverage | 90% lines and branches | 99.8% of lines and branches; the one uncovered branch is xlat's unreachable state default | runs/signoff_919b7af.rst |
 | CI | about 20 minutes | 1,297 s (22 min) for commit 47a19f0; 1,934 s for 9a6c67d on 3 cores beside a flow run | .ci/run on a clean checkout |
 
-Every routed figure comes from the clean sign-off run of commit e2e5680, on its database after the hold ECO of commit
+Every routed figure comes from the clean sign-off run of commit f85ce57, on its database after the hold ECO of commit
+919b7af. The layout picture is from that database; the IR map in runs/ir_grid.rst is still that of the run of
 8d0794e. Release 1.0's figures are in runs/signoff_e9ea3bb.rst.
 
 The figures rest on the kit's typical-only SRAM views, derated by 10%, so the SRAM paths are estimates.
@@ -94,8 +96,8 @@ Sign-off
 `make signoff` rebuilds the layout from a clean checkout to GDS (synthesis, floorplan, placement, clock tree, global
 and detailed route, the hold ECO on the routed database, fill), then runs `signoff run signoff/handaxe_pce.toml` and
 every own check on the result. No step stops the others, and the status of each is printed at the end. `NUM_CORES` and
-`FLOW_CPUS` set the flow's threads and cores. On 14 threads (run of e2e5680) the GDS took 2 h 41 min, of it the two
-detailed routes about 1 h each at up to 36.8 GB, and the checks 26 min more. The own checks cover the targets
+`FLOW_CPUS` set the flow's threads and cores. On 14 threads (run of f85ce57) the GDS took 2 h 51 min, of it the two
+detailed routes about 1 h each at up to 36.9 GB, and the checks 28 min more. The own checks cover the targets
 that the command does not measure:
 
 | check | target | make target |
@@ -111,12 +113,14 @@ that the command does not measure:
 The hold ECO runs on the routed database: extraction in a session of its own (flow/eco_extract.tcl), clock pads and
 hold repair in func and then in shift (flow/eco_hold.tcl, flow/eco_clock.tcl), a detailed route of every net but the
 supplies again on the global route's guides (flow/eco_route.tcl), rounds of a second route of both nets of any marker
-left where a changed net meets an untouched one (flow/eco_clean.tcl), and a threshold-voltage trim of the clock pads
-on the extracted result (flow/eco_trim.tcl). Its causes, fixes and figures are in runs/eco_hold.rst. Until d78b0c4 the
+left where a changed net meets an untouched one (flow/eco_clean.tcl), and a threshold-voltage trim on the extracted result, of the clock pads
+and the tree buffers ahead of them for the cfg_clk match and of data-path cells for hold (flow/eco_trim.tcl). Its causes, fixes and figures are in runs/eco_hold.rst. Until d78b0c4 the
 ECO did not repeat at a fixed thread count: two clock pads could swap names from run to run, and the ECO route's first
 pass then read 30,415 or 30,401 violations in two runs of release 1.0. The pads now go in by pin name, and the repair
 writes the same database each time (runs/eco_hold.rst, "Repeatability"). The shift pass came in with 8d0794e, after a
 shift-mode hold path between mc_clk's and cfg_clk's domains missed by 3.3 ps at FF (runs/eco_hold.rst, "Shift mode").
+Since 919b7af the repair times each pad with the wire in front of it ("Pad wires in the repair"), and since aebe06f
+the trim mends hold misses that the ECO route leaves ("Hold after the ECO route").
 
 Each of the own checks was seen to fail on a damaged input. The IR feed points in the sign-off configuration come from
 `scripts/feed_points.py` and follow the floorplan, so they are regenerated when the outline changes.
