@@ -495,5 +495,6 @@ swap                                           result
 u_desc_queue.port_data[388] to RVT             wd_in[132] hold -0.5 to +9.0 ps
 =============================================  ==============================
 
-The worst hold was then +2.7 ps and the worst setup +58.8 ps. That database was not finished or signed off with the
-swap.
+The worst hold was then +2.7 ps and the worst setup +58.8 ps. Run through the flow on the same database and finished
+again, the GDS passed ``signoff run --only slack`` (hold +2.7 ps at FF, setup +60.6 ps at SS) and the clock-skew
+check (runs/signoff_919b7af.rst, "The trim of aebe06f"); the other checks were not run on it.

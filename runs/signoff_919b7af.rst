@@ -99,8 +99,24 @@ The checks of ``make signoff`` on the GDS of 919b7af's ECO, side by side (``sign
 A ``--release`` run, started beside the checks on 8 more threads, was stopped after 18 minutes once the slack check
 had failed; none of its output is used. The repair had left that endpoint above its 5 ps margin before the ECO route,
 which lays every wire again. Since aebe06f the trim mends such misses by threshold voltage (runs/eco_hold.rst, "Hold
-after the ECO route"); on this ECO's database it swapped port_data[388] to RVT, and the endpoint read +9.0 ps. That
-was not finished or signed off.
+after the ECO route"); on this ECO's database it swapped port_data[388] to RVT, and the endpoint read +9.0 ps.
+
+The trim of aebe06f
+-------------------
+
+The clone then moved to 503f385 (flow as at aebe06f) and ran only the trim again on the ECO's database of 919b7af,
+then ``make gds -o eco`` on 10 threads, ``signoff run --only slack`` in its own folder and ``make clock-skew``. The
+trim made the same two buffer swaps and swapped port_data[388] to RVT; nothing was routed again.
+
+::
+
+    PASS  slack        60 of 60 items passed, 325 s
+    figures: period_ns=1.111 setup_slack_ns=0.060558 hold_slack_ns=0.002699
+    SIGNOFF PARTIAL handaxe_pce (not signed off): 1 passed
+
+scripts/clock_skew.tcl passed at SS and FF: worst hold at FF +2.7 ps (u_ram_high/wd_in[4] and
+u_cfg.refill_row[13]), cfg_clk match 15.6 ps at SS, insertion and skew as above. The other checks were not run on
+that GDS, so it is not signed off.
 
 ==========================  ======================  ======================  ======================
 figure                      run of 8d0794e          f85ce57, first ECO      ECO again (919b7af)
@@ -159,4 +175,4 @@ This is not one clean run of 919b7af, and neither ECO signed off. The stages bef
 their inputs are the same at 919b7af. The layout picture's title names 9b4e1db, the commit that the clone held when
 the checks ran, whose flow equals 919b7af's. doc/integration.rst and runs/ir_map.png still give the figures of the
 run of 8d0794e. The --record run was not made, so runs/signoff.csv keeps release 1.0's figures. The hold trim of
-aebe06f was tried on this ECO's database in a session of its own, not run through the flow, finished or signed off.
+aebe06f was run on this ECO's database with the slack and clock-skew checks only (above).

@@ -14,8 +14,9 @@ signoff` of commit f85ce57, with its hold ECO run again at commit 919b7af on the
 (runs/signoff_919b7af.rst). It meets the cfg_clk match (15.6 ps against 20 ps), which the layout before it missed, and
 every check but one: `signoff run` gives SIGNOFF FAIL on a single hold path at FF, -0.5 ps into an SRAM's write data
 (u_desc_queue.u_ram.u_ram_high/wd_in[132]), and the own clock check fails on the same path. Commit aebe06f mends such
-misses after the ECO route by threshold voltage (+9.0 ps on that path, on that database); no run of it has been
-signed off yet. The figures below come from the run of 919b7af.
+misses after the ECO route by threshold voltage: its trim, run on that database and finished again, gave hold +2.7 ps
+at FF in `signoff run --only slack` (60 of 60) and passed the own clock check, but the full sign-off of it has not
+been run. The figures below come from the run of 919b7af.
 
 ![routed layout](runs/routed.png)
 
@@ -27,7 +28,7 @@ Targets against measured results
 | read checks per 1000 core_clk cycles | 1000 | 1000 | bench `test=workload`, sign-off run of 919b7af |
 | commands per 1000 mc_clk cycles | 1000 | 1000 | bench `test=workload`, sign-off run of 919b7af |
 | setup, routed, every mode at SS, TT, FF | met | +60.6 ps worst (SS) | runs/signoff_919b7af.rst |
-| hold, routed, every mode at SS, TT, FF | met | **missed**: -0.5 ps (FF) at u_desc_queue.u_ram.u_ram_high/wd_in[132], 1 endpoint; +9.0 ps with aebe06f's trim, not signed off | runs/signoff_919b7af.rst |
+| hold, routed, every mode at SS, TT, FF | met | **missed**: -0.5 ps (FF) at u_desc_queue.u_ram.u_ram_high/wd_in[132], 1 endpoint; +2.7 ps worst with aebe06f's trim (slack check only) | runs/signoff_919b7af.rst |
 | slew, capacitance, fanout | Liberty's and the SDC's | no pin over its limit | runs/signoff_919b7af.rst |
 | static IR drop | 3% per rail | 1.66% VDD, 1.59% VSS (from the check's voltage files) | runs/signoff_919b7af.rst, runs/ir_grid.rst |
 | DRC, LVS, routing | clean | pass | runs/signoff_919b7af.rst |
