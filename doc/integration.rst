@@ -4,10 +4,8 @@ Handaxe-PCE integration
 Handaxe-PCE is one flat hard block of 176.256 x 220.32 um with routing on M1 to M7. Its ports, clocks and budgets
 are given in the Handaxe-PCE interface, section Ports, and its clocks and modes in the Handaxe-PCE specification,
 section Clocks and modes. This note covers what the top must provide around it. Every figure below comes from the
-clean sign-off run of commit e2e5680 with its hold ECO run again at commit 8d0794e (the last run), on its database
-after the ECO, unless another run is named; the record "Clean sign-off run of e2e5680, with the ECO again at 8d0794e"
-tells how that run went. That layout is not signed off, since cfg_clk and core_clk differ by up to 20.0 ps at the
-registers between them (see Clocks).
+clean sign-off run of commit 7e0232e (release 1.1, the last run), on its database after the hold ECO, unless
+another run is named; the record "Clean sign-off run of 7e0232e" tells how that run went.
 
 Pins
 ----
@@ -66,7 +64,7 @@ Power
 =====================================  ===========================================================
 figure                                 value
 =====================================  ===========================================================
-power on the workload (TT)             78.9 mW, of it 54.1 mW in the SRAMs and 15.3 mW in the clock network
+power on the workload (TT)             79.0 mW, of it 54.1 mW in the SRAMs and 15.4 mW in the clock network
 static IR drop in the block, VDD       1.66% (11.6 mV), at the completion SRAM
 static IR drop in the block, VSS       1.59% (11.1 mV), at the completion SRAM
 =====================================  ===========================================================
@@ -88,29 +86,29 @@ measured without a driver at the pin.
 ========  ======  ==============  ==============  ==========
 clock     corner  registers (ps)  SRAM pins (ps)  limit (ps)
 ========  ======  ==============  ==============  ==========
-core_clk  SS      235.8 to 311.1  226.0 to 316.5  350
-core_clk  FF      161.2 to 221.1  155.2 to 231.4
-mc_clk    SS      224.1 to 282.7  212.9 to 270.6  350
-mc_clk    FF      156.0 to 196.0  148.2 to 191.3
-cfg_clk   SS      251.6 to 298.1  none            350
-cfg_clk   FF      174.3 to 211.0  none
+core_clk  SS      235.6 to 317.2  225.6 to 316.2  350
+core_clk  FF      161.1 to 221.5  155.1 to 231.3
+mc_clk    SS      223.9 to 282.5  212.7 to 269.9  350
+mc_clk    FF      155.7 to 196.0  147.9 to 190.7
+cfg_clk   SS      252.8 to 304.3  none            350
+cfg_clk   FF      175.4 to 212.6  none
 ========  ======  ==============  ==============  ==========
 
 The registers' figures are the rising edge's min_clock_tree_path and max_clock_tree_path of the last run's models.
 With the port buffer's driver and the 5% variation of sign-off, the same tree reaches its latest register in
-335.4 ps (core_clk), 305.6 ps (mc_clk) and 321.7 ps (cfg_clk) at SS, within the insertion limit of 350 ps. The
+341.7 ps (core_clk), 305.3 ps (mc_clk) and 328.3 ps (cfg_clk) at SS, within the insertion limit of 350 ps. The
 top must allow for the latencies of the views that it is given rather than the limit.
 
 cfg_clk must be core_clk divided by two, its rising edges aligned with every other rising edge of core_clk at the
 block's pins, because the paths between the two are timed as one clock family. The block's timing takes both pins'
 edges at the same instant, so any skew that the top leaves between them comes off the slack of those paths. In the
-last run the two latencies differed by up to 20.0 ps (mean 4.7 ps) at SS at the registers between the domains,
-just over the specification's 20 ps, which the block's own clock check fails (17.4 ps in release 1.0).
+last run the two latencies differed by up to 15.6 ps (mean 4.7 ps) at SS at the registers between the domains,
+within the specification's 20 ps (17.4 ps in release 1.0).
 
 The PLL clocks must have a duty cycle near 50%. The controller pulse check (scripts/occ_pulse.py) drives core_clk
-and mc_clk at exactly 50%, and the narrowest phase it then saw at SS was 523 ps of core_clk and 593 ps of mc_clk,
+and mc_clk at exactly 50%, and the narrowest phase it then saw at SS was 522 ps of core_clk and 594 ps of mc_clk,
 against the 500 ps and 562.5 ps (45%) that a capture pulse needs. Each phase at the pins may therefore shrink by at
-most 23 ps (core_clk, 47.9% to 52.1% duty) and 30 ps (mc_clk, 47.6% to 52.4%), the top's own distortion included.
+most 22 ps (core_clk, 48.0% to 52.0% duty) and 31 ps (mc_clk, 47.5% to 52.5%), the top's own distortion included.
 
 Resets
 ------
@@ -156,10 +154,10 @@ numbers, and they stand alone without the sign-off tool.
 ===========================  ========  ========  ==================  ==================
 interface                    clock     budget    arrival at SS (ps)  arrival at FF (ps)
 ===========================  ========  ========  ==================  ==================
-west, CXL controller         core_clk  400 ps    307.9 / 264.8       209.6 / 181.3
-east, hostrd                 core_clk  450 ps    307.9 / 264.8       209.6 / 181.3
-east, pim                    mc_clk    500 ps    284.5 / 241.3       195.6 / 167.0
-south, AXI4-Lite             cfg_clk   1,220 ps  297.5 / 257.4       203.8 / 177.8
+west, CXL controller         core_clk  400 ps    307.6 / 264.8       209.5 / 181.5
+east, hostrd                 core_clk  450 ps    307.6 / 264.8       209.5 / 181.5
+east, pim                    mc_clk    500 ps    282.8 / 242.4       195.6 / 166.5
+south, AXI4-Lite             cfg_clk   1,220 ps  299.9 / 259.3       205.6 / 179.3
 south, scan_in and scan_out  scan_clk  2,500 ps  none                none
 ===========================  ========  ========  ==================  ==================
 
@@ -238,8 +236,8 @@ follows (model minus flat, ps, over the 29 ports):
 =======  ================  ================  ================  ================
 corner   inputs, setup     inputs, hold      outputs, setup    outputs, hold
 =======  ================  ================  ================  ================
-SS       +14.1 to +39.1    +17.2 to +23.6    -9.1 to -4.7      +21.0 to +39.0
-FF       +9.7 to +23.5     +11.1 to +15.0    -4.0 to -1.4      +11.5 to +19.9
+SS       +14.1 to +39.2    +17.1 to +23.4    -9.1 to -4.7      +20.7 to +38.9
+FF       +9.7 to +23.1     +11.0 to +14.9    -4.0 to -1.5      +11.4 to +19.9
 =======  ================  ================  ================  ================
 
 The model is optimistic on every arc but output setup, by about 5% of the clock latency and path inside the block,

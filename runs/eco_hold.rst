@@ -498,3 +498,6 @@ u_desc_queue.port_data[388] to RVT             wd_in[132] hold -0.5 to +9.0 ps
 The worst hold was then +2.7 ps and the worst setup +58.8 ps. Run through the flow on the same database and finished
 again, the GDS passed ``signoff run --only slack`` (hold +2.7 ps at FF, setup +60.6 ps at SS) and the clock-skew
 check (runs/signoff_919b7af.rst, "The trim of aebe06f"); the other checks were not run on it.
+
+In the clean run of 7e0232e (runs/signoff_7e0232e.rst), whose stages up to the trim repeated every count of the runs
+above, the trim made the same swap with the same figures, and the full sign-off passed with hold +2.7 ps at FF.

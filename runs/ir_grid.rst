@@ -71,12 +71,13 @@ Not run: placement, routing and the sign-off DRC and LVS with the new grid. Sign
 the new M7 wires in the trial databases. The figures above are trial figures. The sign-off figure will come from the
 next full run.
 
-runs/ir_map.png no longer shows that run. It is redrawn from the voltage files of the clean run of e2e5680 with its
-ECO again at 8d0794e (1.66% on VDD, 1.59% on VSS; 1.63% and 1.57% in the run of e9ea3bb), with the feed points, by
+runs/ir_map.png no longer shows that run. It is redrawn from the voltage files of the clean run of 7e0232e (release
+1.1; 1.66% on VDD, 1.59% on VSS, as in the runs of 8d0794e and 919b7af; 1.63% and 1.57% in the run of e9ea3bb), with
+the feed points, by
 
 ::
 
     python3 scripts/ir_picture.py --ir build/signoff/handaxe_pce/ir --floorplan build/flow/floorplan/floorplan.json \
       --config signoff/handaxe_pce.toml --lef $FLOW_HOME/platforms/asap7/lef/{fakeram7_256x34,fakeram7_64x256,\
       fakeram_256x128,fakeregfile_128x64}.lef \
-      --title "Static IR drop, clean make signoff of e2e5680, ECO again at 8d0794e" --out runs/ir_map.png
+      --title "Static IR drop, clean make signoff of 7e0232e, release 1.1" --out runs/ir_map.png

@@ -138,3 +138,7 @@ of a type, 22 cells fewer and 33.2 um2 (0.2%) more in all.
 At TRACKER_DEPTH 48 the changed RTL synthesizes with the same flow (89,800 cells, 23,286 DFFHQNx1, 20,671.0 um2); the
 flow was not run on it. The tracker unit bench's check that every allocated entry lies below the depth stays as a
 test; with its comparison inverted it still fails at the first allocation.
+
+The rtl check passed on the routed netlists of the later clean runs as well (6 of 6 items): in the run of 7e0232e,
+release 1.1, it took 1,264 s in ``signoff run`` on 14 threads and 1,665 s in the ``--release`` run beside it
+(runs/signoff_7e0232e.rst).

@@ -8,15 +8,9 @@ through the block and is checked against the regions in flight in one 900 MHz co
 level, `handaxe_pce`, in ASAP7 with nine SRAM macros, three functional clocks plus scan and three timing modes (func,
 shift, capture).
 
-It is not signed off. Release 1.0 (runs/signoff_e9ea3bb.rst) met every target, and `signoff run` stayed open on the
-netlist-to-RTL proof alone, whose cause commit 9716d13 mends in the RTL. The newest layout is the clean `make
-signoff` of commit f85ce57, with its hold ECO run again at commit 919b7af on the same routed database
-(runs/signoff_919b7af.rst). It meets the cfg_clk match (15.6 ps against 20 ps), which the layout before it missed, and
-every check but one: `signoff run` gives SIGNOFF FAIL on a single hold path at FF, -0.5 ps into an SRAM's write data
-(u_desc_queue.u_ram.u_ram_high/wd_in[132]), and the own clock check fails on the same path. Commit aebe06f mends such
-misses after the ECO route by threshold voltage: its trim, run on that database and finished again, gave hold +2.7 ps
-at FF in `signoff run --only slack` (60 of 60) and passed the own clock check, but the full sign-off of it has not
-been run. The figures below come from the run of 919b7af.
+It is signed off as release 1.1. The clean `make signoff` of commit 7e0232e gives SIGNOFF PASS with every own
+check passing, and `signoff run --release` on that layout gives SIGNOFF PASS (runs/signoff_7e0232e.rst). The figures
+below come from that run.
 
 ![routed layout](runs/routed.png)
 
@@ -25,31 +19,30 @@ Targets against measured results
 
 | target | specification | measured | run |
 |---|---|---|---|
-| read checks per 1000 core_clk cycles | 1000 | 1000 | bench `test=workload`, sign-off run of 919b7af |
-| commands per 1000 mc_clk cycles | 1000 | 1000 | bench `test=workload`, sign-off run of 919b7af |
-| setup, routed, every mode at SS, TT, FF | met | +60.6 ps worst (SS) | runs/signoff_919b7af.rst |
-| hold, routed, every mode at SS, TT, FF | met | **missed**: -0.5 ps (FF) at u_desc_queue.u_ram.u_ram_high/wd_in[132], 1 endpoint; +2.7 ps worst with aebe06f's trim (slack check only) | runs/signoff_919b7af.rst |
-| slew, capacitance, fanout | Liberty's and the SDC's | no pin over its limit | runs/signoff_919b7af.rst |
-| static IR drop | 3% per rail | 1.66% VDD, 1.59% VSS (from the check's voltage files) | runs/signoff_919b7af.rst, runs/ir_grid.rst |
-| DRC, LVS, routing | clean | pass | runs/signoff_919b7af.rst |
-| clock insertion at SS | at most 350 ps | core_clk 341.7, mc_clk 305.3, cfg_clk 328.3 ps | runs/signoff_919b7af.rst |
-| clock skew with SRAM pins | at most 80 ps | core_clk 73.5, mc_clk 51.7 ps (SS) | runs/signoff_919b7af.rst |
-| cfg_clk against core_clk at the registers between them | within 20 ps | up to 15.6 ps, mean 4.7 ps (SS); 20.0 ps in the run of 8d0794e | runs/signoff_919b7af.rst |
-| OCC pulses, routed, SDF at SS and FF | two a capture, phases at least 45% | 10 of 10 captures, narrowest low 522 ps (core) | runs/signoff_919b7af.rst |
-| SLVT share | at most 25% of cells | 12.1% | runs/signoff_919b7af.rst |
-| scan shift through every chain | pattern out with length and inversion | 24 of 24 chains, longest 820 flops | runs/signoff_919b7af.rst |
-| power on the workload | none given | 79.0 mW | runs/signoff_919b7af.rst |
-| placed instances | about 50,000 (estimate); corrected plan 78,000 before the tree | 78,864 routed logic cells (taps, fill and decaps left out) | runs/signoff_919b7af.rst |
-| hold buffers | 3,000 (corrected plan) | 1,524 (1,486 after the tree, 38 at global route), and 85 cells added or resized in the ECO with 32 clock pads | runs/signoff_919b7af.rst |
-| starting utilization | 52% | 52.2% of the frozen core (die 176.256 x 220.32 um), 54.7% routed | runs/signoff_919b7af.rst |
-| outline | 1.25 times as tall as wide, die at most 39,000 um2 | 1.25, 38,833 um2 | runs/signoff_919b7af.rst |
-| mutants caught | 85% of 30, 70% of 20 in control | 97% (29 of 30), 100% (20 of 20); survivor 21 has no legal test at the ports | runs/signoff_919b7af.rst |
-| RTL coverage | 90% lines and branches | 99.8% of lines and branches; the one uncovered branch is xlat's unreachable state default | runs/signoff_919b7af.rst |
+| read checks per 1000 core_clk cycles | 1000 | 1000 | bench `test=workload`, sign-off run of 7e0232e |
+| commands per 1000 mc_clk cycles | 1000 | 1000 | bench `test=workload`, sign-off run of 7e0232e |
+| setup, routed, every mode at SS, TT, FF | met | +60.6 ps worst (SS) | runs/signoff_7e0232e.rst |
+| hold, routed, every mode at SS, TT, FF | met | +2.7 ps worst (FF) | runs/signoff_7e0232e.rst |
+| slew, capacitance, fanout | Liberty's and the SDC's | no pin over its limit | runs/signoff_7e0232e.rst |
+| static IR drop | 3% per rail | 1.66% VDD, 1.59% VSS (from the check's voltage files) | runs/signoff_7e0232e.rst, runs/ir_grid.rst |
+| DRC, LVS, routing | clean | pass | runs/signoff_7e0232e.rst |
+| clock insertion at SS | at most 350 ps | core_clk 341.7, mc_clk 305.3, cfg_clk 328.3 ps | runs/signoff_7e0232e.rst |
+| clock skew with SRAM pins | at most 80 ps | core_clk 73.5, mc_clk 51.7 ps (SS) | runs/signoff_7e0232e.rst |
+| cfg_clk against core_clk at the registers between them | within 20 ps | up to 15.6 ps, mean 4.7 ps (SS) | runs/signoff_7e0232e.rst |
+| OCC pulses, routed, SDF at SS and FF | two a capture, phases at least 45% | 10 of 10 captures, narrowest phases 522 ps (core_clk) and 594 ps (mc_clk) | runs/signoff_7e0232e.rst |
+| SLVT share | at most 25% of cells | 12.1% | runs/signoff_7e0232e.rst |
+| scan shift through every chain | pattern out with length and inversion | 24 of 24 chains, longest 820 flops | runs/signoff_7e0232e.rst |
+| power on the workload | none given | 79.0 mW | runs/signoff_7e0232e.rst |
+| placed instances | about 50,000 (estimate); corrected plan 78,000 before the tree | 78,864 routed logic cells (taps, fill and decaps left out) | runs/signoff_7e0232e.rst |
+| hold buffers | 3,000 (corrected plan) | 1,524 (1,486 after the tree, 38 at global route), and 85 cells added or resized in the ECO with 32 clock pads | runs/signoff_7e0232e.rst |
+| starting utilization | 52% | 52.2% of the frozen core (die 176.256 x 220.32 um), 54.7% routed | runs/signoff_7e0232e.rst |
+| outline | 1.25 times as tall as wide, die at most 39,000 um2 | 1.25, 38,833 um2 | runs/signoff_7e0232e.rst |
+| mutants caught | 85% of 30, 70% of 20 in control | 97% (29 of 30), 100% (20 of 20); survivor 21 has no legal test at the ports | runs/signoff_7e0232e.rst |
+| RTL coverage | 90% lines and branches | 99.8% of lines and branches; the one uncovered branch is xlat's unreachable state default | runs/signoff_7e0232e.rst |
 | CI | about 20 minutes | 1,297 s (22 min) for commit 47a19f0; 1,934 s for 9a6c67d on 3 cores beside a flow run | .ci/run on a clean checkout |
 
-Every routed figure comes from the clean sign-off run of commit f85ce57, on its database after the hold ECO of commit
-919b7af. The layout picture is from that database; the IR map in runs/ir_grid.rst is still that of the run of
-8d0794e. Release 1.0's figures are in runs/signoff_e9ea3bb.rst.
+Every routed figure comes from the clean sign-off run of commit 7e0232e (release 1.1), as do the layout picture and
+the IR map in runs/ir_grid.rst. Release 1.0's figures are in runs/signoff_e9ea3bb.rst.
 
 The figures rest on the kit's typical-only SRAM views, derated by 10%, so the SRAM paths are estimates.
 
@@ -97,9 +90,9 @@ Sign-off
 `make signoff` rebuilds the layout from a clean checkout to GDS (synthesis, floorplan, placement, clock tree, global
 and detailed route, the hold ECO on the routed database, fill), then runs `signoff run signoff/handaxe_pce.toml` and
 every own check on the result. No step stops the others, and the status of each is printed at the end. `NUM_CORES` and
-`FLOW_CPUS` set the flow's threads and cores. On 14 threads (run of f85ce57) the GDS took 2 h 51 min, of it the two
-detailed routes about 1 h each at up to 36.9 GB, and the checks 28 min more. The own checks cover the targets
-that the command does not measure:
+`FLOW_CPUS` set the flow's threads and cores. On 14 threads the GDS took 2 h 51 min and 3 h 01 min (runs of f85ce57
+and 7e0232e), of it the two detailed routes 1 h to 1 h 10 min each at up to 37 GB, and the checks 28 and 34 min more.
+The own checks cover the targets that the command does not measure:
 
 | check | target | make target |
 |---|---|---|
@@ -114,14 +107,16 @@ that the command does not measure:
 The hold ECO runs on the routed database: extraction in a session of its own (flow/eco_extract.tcl), clock pads and
 hold repair in func and then in shift (flow/eco_hold.tcl, flow/eco_clock.tcl), a detailed route of every net but the
 supplies again on the global route's guides (flow/eco_route.tcl), rounds of a second route of both nets of any marker
-left where a changed net meets an untouched one (flow/eco_clean.tcl), and a threshold-voltage trim on the extracted result, of the clock pads
-and the tree buffers ahead of them for the cfg_clk match and of data-path cells for hold (flow/eco_trim.tcl). Its causes, fixes and figures are in runs/eco_hold.rst. Until d78b0c4 the
-ECO did not repeat at a fixed thread count: two clock pads could swap names from run to run, and the ECO route's first
-pass then read 30,415 or 30,401 violations in two runs of release 1.0. The pads now go in by pin name, and the repair
-writes the same database each time (runs/eco_hold.rst, "Repeatability"). The shift pass came in with 8d0794e, after a
-shift-mode hold path between mc_clk's and cfg_clk's domains missed by 3.3 ps at FF (runs/eco_hold.rst, "Shift mode").
-Since 919b7af the repair times each pad with the wire in front of it ("Pad wires in the repair"), and since aebe06f
-the trim mends hold misses that the ECO route leaves ("Hold after the ECO route").
+left where a changed net meets an untouched one (flow/eco_clean.tcl), and a threshold-voltage trim on the extracted
+result, of the clock pads and the tree buffers ahead of them for the cfg_clk match and of data-path cells for hold
+(flow/eco_trim.tcl). Its causes, fixes and figures are in runs/eco_hold.rst. Until d78b0c4 the ECO did not repeat at a
+fixed thread count: two clock pads could swap names from run to run, and the ECO route's first pass then read 30,415
+or 30,401 violations in two runs of release 1.0. The pads now go in by pin name, and the repair writes the same
+database each time (runs/eco_hold.rst, "Repeatability"). In the ECO of 919b7af on the routed database of f85ce57 and
+in the clean run of 7e0232e, every count from synthesis to the trim was the same. The shift pass came in with 8d0794e,
+after a shift-mode hold path between mc_clk's and cfg_clk's domains missed by 3.3 ps at FF (runs/eco_hold.rst, "Shift
+mode"). Since 919b7af the repair times each pad with the wire in front of it ("Pad wires in the repair"), and since
+aebe06f the trim mends hold misses that the ECO route leaves ("Hold after the ECO route").
 
 Each of the own checks was seen to fail on a damaged input. The IR feed points in the sign-off configuration come from
 `scripts/feed_points.py` and follow the floorplan, so they are regenerated when the outline changes.
@@ -145,21 +140,28 @@ power up with a 1 on the register files' wdata_in[63] where the netlist could no
 $clog2(TRACKER_DEPTH) bits from the tracker to the register files' write data, and the command word's tag bits above
 them are constant zero. Ports, the command word format and the macros are unchanged; synthesis gives 74,467 cells with
 the same flops, and the rtl check passes on the synthesized netlist (runs/rtl_proof.rst, "Tag bits in the RTL"). It
-passes on the routed netlist of the run of e2e5680 as well (runs/signoff_8d0794e.rst).
+passes on the routed netlist of the run of e2e5680 as well (runs/signoff_8d0794e.rst), and of release 1.1.
 
-Open items are listed in signoff/pending.
+signoff/pending is empty: no item is open.
 
-Release 1.0
+Release 1.1
 -----------
 
-Release 1.0 is commit aade60f, on the clean `make signoff` of commit e9ea3bb (runs/signoff_e9ea3bb.rst). `signoff
-run` gave SIGNOFF OPEN and `--release` SIGNOFF FAIL (28 passed), both on the netlist-to-RTL proof of wdata_in[63]
-alone, then listed as a 'tool:' row. Commit 9716d13 has since mended its cause in the RTL.
+Release 1.1 is the clean `make signoff` of commit 7e0232e (runs/signoff_7e0232e.rst); the commits after it add
+records and documents only. `signoff run` gave SIGNOFF PASS (29 passed), every own check passed, and `signoff run
+--release` from the project checkout with the locked limits beside it gave SIGNOFF PASS. `--record` wrote
+runs/signoff.csv from that layout.
 
 The release holds the RTL, the bench and unit benches, the constraints of the three modes, the flow to GDS with the
 hold ECO, the sign-off configuration and the own checks. The hand-off views are built, not kept: `make signoff` (or
 `make gds` and then `make handoff-checked`) writes into build/flow/handoff/ the GDS, the netlist, the LEF abstract,
 the Liberty models at SS and FF, the SPEF of each corner, stand-alone SDCs of func, shift and capture at each corner
 and the pin order, and checks the abstract and models in a small top. doc/integration.rst says what the top must
-provide. In the run of e9ea3bb the views were built from the database after the hold ECO, and the view check passed
-at SS and FF.
+provide, with the figures of this run.
+
+Release 1.0
+-----------
+
+Release 1.0 is commit aade60f, on the clean `make signoff` of commit e9ea3bb (runs/signoff_e9ea3bb.rst). It met
+every target, but `signoff run` gave SIGNOFF OPEN and `--release` SIGNOFF FAIL on the netlist-to-RTL proof of
+wdata_in[63], then listed as a 'tool:' row; the cause was in the RTL and commit 9716d13 mended it.
