@@ -39,7 +39,7 @@ Targets against measured results
 | outline | 1.25 times as tall as wide, die at most 39,000 um2 | 1.25, 38,833 um2 | runs/signoff_7e0232e.rst |
 | mutants caught | 85% of 30, 70% of 20 in control | 97% (29 of 30), 100% (20 of 20); survivor 21 has no legal test at the ports | runs/signoff_7e0232e.rst |
 | RTL coverage | 90% lines and branches | 99.8% of lines and branches; the one uncovered branch is xlat's unreachable state default | runs/signoff_7e0232e.rst |
-| CI | about 20 minutes | 1,297 s (22 min) for commit 47a19f0; 1,934 s for 9a6c67d on 3 cores beside a flow run | .ci/run on a clean checkout |
+| CI | about 20 minutes | 1,278 s (21 min) for commit 1bb5395, alone; 1,934 s for 9a6c67d on 3 cores beside a flow run | .ci/run on a clean checkout |
 
 Every routed figure comes from the clean sign-off run of commit 7e0232e (release 1.1), as do the layout picture and
 the IR map in runs/ir_grid.rst. Release 1.0's figures are in runs/signoff_e9ea3bb.rst.
@@ -77,8 +77,8 @@ constraints, illegal macros, unconnected supplies), the floorplan and scan check
 database, and the same own checks on deliberately damaged copies, each of which must fail. `.ci/run` on a clean
 checkout of commit 7bc8a91 took 1,379 s, of commit e9ea3bb, on three cores beside a flow run on the other twelve,
 1,755 s, of commit aade60f 1,167 s, of commit ee7fdfd, on four cores beside a flow run, 1,753 s, and of commit
-9a6c67d, on three cores beside a flow run, 1,934 s, and of commit 47a19f0, alone, 1,297 s (6 of 6 passed each
-time).
+9a6c67d, on three cores beside a flow run, 1,934 s, of commit 47a19f0, alone, 1,297 s, and of commit 1bb5395, alone,
+1,278 s (6 of 6 passed each time).
 
 Other targets: `make model` (both Murphi models, about 70 s; `make -C model unfixed` shows the counterexamples on the
 old rules), `make cases` (regenerates tests/cases from the reference model), `make bench`, `make mutants`, `make
