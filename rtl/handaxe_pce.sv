@@ -430,6 +430,7 @@ module handaxe_pce
   logic [39:0]           timer_word;
   logic                  timer_request;
   logic                  timer_acknowledge;
+  logic                  timers_loaded;
   logic                  credit_tag_valid;
   logic [ENTRY_WIDTH-1:0] credit_tag;
 
@@ -464,6 +465,7 @@ module handaxe_pce
     .timer_request     (timer_request),
     .timer_acknowledge (timer_acknowledge),
     .mc_ready          (mc_ready),
+    .timers_loaded     (timers_loaded),
     .queue_not_empty   (queue_not_empty),
     .queue_read_valid  (queue_read_valid),
     .queue_read_bank   (queue_read_bank),
@@ -533,6 +535,7 @@ module handaxe_pce
     .flush_done        (flush_done),
     .mc_ready          (mc_ready),
     .mc_in_reset       (mc_in_reset_q),
+    .timers_loaded     (timers_loaded),
     .timer_word        (timer_word),
     .timer_request     (timer_request),
     .timer_acknowledge (timer_acknowledge)

@@ -52,6 +52,7 @@ module pce_cfg
   // mc domain
   input  logic                  mc_ready,
   input  logic                  mc_in_reset,
+  input  logic                  timers_loaded,
   output logic [39:0]           timer_word,
   output logic                  timer_request,
   input  logic                  timer_acknowledge
@@ -101,6 +102,7 @@ module pce_cfg
   logic        mc_ready_synced;
   logic        mc_in_reset_synced;
   logic        mc_in_reset_previous;
+  logic        timers_loaded_synced;
   logic        timer_acknowledge_synced;
   logic [1:0]  settle_count;
 
@@ -256,12 +258,14 @@ module pce_cfg
     end
   end
 
-  // Generation bit, a mirror of the core copy while both domains run
+  // Generation bit, a mirror of the core copy
+  // The mirror outlives a cfg reset, so that a core reset that one overlaps still flips the bit. Only with all
+  // three domains in reset, as at power-on, is it cleared.
   always_ff @(posedge clock) begin
-    if (reset) begin
-      generation_cfg <= 1'b0;
-    end else if (!core_in_reset) begin
+    if (!core_in_reset) begin
       generation_cfg <= generation_core;
+    end else if (reset && mc_in_reset_synced) begin
+      generation_cfg <= 1'b0;
     end
   end
 
@@ -275,13 +279,21 @@ module pce_cfg
     .data_out (mc_ready_synced)
   );
 
-  pce_sync #(
-    .RESET_VALUE (1'b0)
-  ) u_sync_mc_in_reset (
+  // Not reset, since the generation mirror reads it during a cfg reset
+  pce_sync u_sync_mc_in_reset (
     .clock    (clock),
-    .reset_n  (!reset),
+    .reset_n  (1'b1),
     .data_in  (mc_in_reset),
     .data_out (mc_in_reset_synced)
+  );
+
+  pce_sync #(
+    .RESET_VALUE (1'b0)
+  ) u_sync_timers_loaded (
+    .clock    (clock),
+    .reset_n  (!reset),
+    .data_in  (timers_loaded),
+    .data_out (timers_loaded_synced)
   );
 
   pce_sync #(
@@ -295,7 +307,7 @@ module pce_cfg
 
   // Timer transfer events
   // After a reset of its own the cfg side cannot tell whether the mc domain left reset meanwhile, so once the
-  // synchronizers have settled it sends a timer set if the mc domain is out of reset but not ready.
+  // synchronizers have settled it sends a timer set if the mc domain is out of reset and has loaded none since.
   always_ff @(posedge clock) begin
     if (reset) begin
       mc_in_reset_previous <= 1'b0;
@@ -309,7 +321,7 @@ module pce_cfg
   end
 
   assign timer_event = (mc_in_reset_previous && !mc_in_reset_synced) ||
-                       ((settle_count == 2'd2) && !mc_in_reset_synced && !mc_ready_synced) ||
+                       ((settle_count == 2'd2) && !mc_in_reset_synced && !timers_loaded_synced) ||
                        (write_now && (write_address == ADDRESS_TIMING_APPLY));
   assign timer_start = timer_pending && !timer_request && !timer_acknowledge_synced;
 

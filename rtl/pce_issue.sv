@@ -24,6 +24,7 @@ module pce_issue
   input  logic                         timer_request,
   output logic                         timer_acknowledge,
   output logic                         mc_ready,
+  output logic                         timers_loaded,
 
   input  logic [BANKS-1:0]             queue_not_empty,
   output logic [3:0]                   queue_read_valid,
@@ -127,7 +128,6 @@ module pce_issue
   // Timer load, four-phase with the cfg domain
   logic                   timer_request_synced;
   logic                   timer_load;
-  logic                   timers_loaded;
   logic [TIMER_WIDTH-1:0] trcd_load;
   logic [TIMER_WIDTH-1:0] tras_load;
   logic [TIMER_WIDTH-1:0] trp_load;

@@ -97,6 +97,10 @@ module pce_tracker
   region_vector_t                 aborted;
   region_vector_t                 aborted_next;
   region_vector_t                 snoop_sent;
+  region_vector_t                 snoop_taken;
+  logic                           snoop_fresh;
+  logic [ENTRY_WIDTH-1:0]         snoop_fresh_entry;
+  logic                           response_fresh;
   region_vector_t                 response_received;
   logic [GAP_WIDTH-1:0]           gap [TRACKER_DEPTH];
   logic [SIZE_WIDTH-1:0]          size [TRACKER_DEPTH];
@@ -204,6 +208,7 @@ module pce_tracker
         region_valid[entry] <= 1'b0;
         aborted[entry] <= 1'b0;
         snoop_sent[entry] <= 1'b0;
+        snoop_taken[entry] <= 1'b0;
         response_received[entry] <= 1'b0;
         expand_enable[entry] <= 1'b0;
       end else begin
@@ -212,6 +217,7 @@ module pce_tracker
           allocated[entry] <= 1'b1;
           region_valid[entry] <= 1'b1;
           snoop_sent[entry] <= 1'b0;
+          snoop_taken[entry] <= 1'b0;
           response_received[entry] <= 1'b0;
           expand_enable[entry] <= 1'b0;
         end else begin
@@ -223,6 +229,9 @@ module pce_tracker
           end
           if (snoop_grant[entry]) begin
             snoop_sent[entry] <= 1'b1;
+          end
+          if (bisnp_valid && bisnp_ready && (bisnp_tag[ENTRY_WIDTH-1:0] == ENTRY_WIDTH'(entry))) begin
+            snoop_taken[entry] <= 1'b1;
           end
           if (response_vector[entry]) begin
             response_received[entry] <= 1'b1;
@@ -339,6 +348,19 @@ module pce_tracker
   end
 
   // BIRsp
+  // An answer counts only for a BISnp taken before it, at an earlier edge.
+  always_ff @(posedge clock) begin
+    if (reset) begin
+      snoop_fresh <= 1'b0;
+      snoop_fresh_entry <= '0;
+    end else begin
+      snoop_fresh <= bisnp_valid && bisnp_ready;
+      snoop_fresh_entry <= bisnp_tag[ENTRY_WIDTH-1:0];
+    end
+  end
+
+  assign response_fresh = snoop_fresh && (snoop_fresh_entry == response_tag[ENTRY_WIDTH-1:0]);
+
   always_ff @(posedge clock) begin
     if (reset) begin
       birsp_ready <= 1'b0;
@@ -357,7 +379,8 @@ module pce_tracker
     for (int entry = 0; entry < TRACKER_DEPTH; entry++) begin
       response_vector[entry] = response_valid && (response_tag[ENTRY_WIDTH] == generation_core)
                                && (response_tag[ENTRY_WIDTH-1:0] == ENTRY_WIDTH'(entry))
-                               && allocated[entry] && snoop_sent[entry] && !response_received[entry];
+                               && allocated[entry] && snoop_taken[entry] && !response_fresh
+                               && !response_received[entry];
     end
   end
 

@@ -41,6 +41,7 @@ module pce_cfg_tb;
   logic        flush_done = 1'b0;
   logic        mc_ready = 1'b1;
   logic        mc_in_reset = 1'b0;
+  logic        timers_loaded = 1'b1;
   logic [39:0] timer_word;
   logic        timer_request;
   logic        timer_acknowledge = 1'b0;
@@ -234,6 +235,7 @@ module pce_cfg_tb;
     // mc domain leaves reset
     mc_in_reset = 1'b1;
     mc_ready = 1'b0;
+    timers_loaded = 1'b0;
     repeat (10) @(posedge clock);
     mc_in_reset = 1'b0;
     wait_transfers(4);
@@ -245,6 +247,14 @@ module pce_cfg_tb;
     wait_transfers(5);
     check("timer word after cfg reset", last_word[31:0], 32'h180D_1A0D);
     mc_ready = 1'b1;
+    timers_loaded = 1'b1;
+
+    // cfg reset with the timers loaded
+    reset <= 1'b1;
+    repeat (3) @(posedge clock);
+    reset <= 1'b0;
+    repeat (30) @(posedge clock);
+    check("no timer word after cfg reset with timers loaded", transfers, 5);
 
     // Generation mirror
     check("generation mirrors", 32'(generation_cfg), 1);
@@ -255,6 +265,22 @@ module pce_cfg_tb;
     core_in_reset = 1'b0;
     repeat (2) @(posedge clock);
     check("generation follows core", 32'(generation_cfg), 0);
+
+    // Generation mirror through a cfg reset
+    generation_core = 1'b1;
+    repeat (2) @(posedge clock);
+    core_in_reset = 1'b1;
+    reset <= 1'b1;
+    repeat (5) @(posedge clock);
+    check("generation kept in cfg and core reset", 32'(generation_cfg), 1);
+    mc_in_reset = 1'b1;
+    repeat (5) @(posedge clock);
+    check("generation cleared with all three in reset", 32'(generation_cfg), 0);
+    mc_in_reset = 1'b0;
+    reset <= 1'b0;
+    core_in_reset = 1'b0;
+    repeat (2) @(posedge clock);
+    check("generation follows core after resets", 32'(generation_cfg), 1);
 
     if (errors == 0) begin
       $display("BENCH PASS");
