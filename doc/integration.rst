@@ -140,6 +140,9 @@ scan_en         changes only while scan_clk is low; rises no sooner than eight c
                 clock after test_mode rises
 capture         from the fall of scan_en to its next rise, at least 12.5 ns
 scan_clk        100 MHz at most; held low around each capture's pulse pair
+resets          core_rst_n and mc_rst_n held steady from the fall of scan_en to its next rise
+clock crossing  a capture from a core_clk flop into an mc_clk flop, or back, depends on the phase between the
+                two controllers' pulse pairs, so the patterns mask it
 ==============  ========================================================================================
 
 The block has 24 scan chains of at most 820 flops (first sign-off run), each from scan_in[i] to scan_out[i].

@@ -8,11 +8,12 @@ specification.
 Conventions
 -----------
 
-Every data port is registered inside the block. A transfer on a valid/ready pair happens at a rising edge of
-the port's clock when both are high. A sender holds valid and its data stable until the transfer, and valid
-never waits for ready. The block drives every ready from a register, so no port of the block reaches another
-port through logic. Line addresses are 46 bits wide and count 64-byte lines (byte address bits 51 to 6).
-A page is 128 lines (8 KiB) and maps to one bank and one row, so its page number is line address bits 45 to 7.
+Every data port is registered inside the block. A transfer on a valid/ready pair happens at a rising edge of the
+port's clock when both are high. A sender holds valid and its data stable until the transfer, unless a reset of its
+domain withdraws it (section Resets), and valid never waits for ready. The block drives every ready from a register,
+so no port of the block reaches another port through logic. Line addresses are 46 bits wide and count 64-byte lines
+(byte address bits 51 to 6). A page is 128 lines (8 KiB) and maps to one bank and one row, so its page number is
+line address bits 45 to 7.
 
 Ports
 -----
@@ -104,7 +105,9 @@ The tester must keep a few rules, because scan_en reaches each clock controller 
 clock and the controller's mux may switch only while its gate is closed. test_mode changes only while scan_en,
 scan_clk and cfg_clk are low. scan_en changes only while scan_clk is low, and rises no sooner than eight cycles of
 the slower PLL clock after test_mode rises. Each capture, from the fall of scan_en to its next rise, lasts at least
-12.5 ns, so that both controllers have issued their pulse pairs.
+12.5 ns, so that both controllers have issued their pulse pairs. core_rst_n and mc_rst_n are held steady from the
+fall of scan_en to its next rise. A capture from a core_clk flop into an mc_clk flop, or back, depends on the phase
+between the two controllers' pulse pairs, so the patterns mask it.
 
 Descriptor
 ----------
@@ -159,8 +162,8 @@ bits     field      meaning
 =======  =========  ==============================================================================
 
 A done region reports exactly the number of commands that its pages expand to. Completions leave in the order in
-which regions retire, which is not the descriptor order. A rejected or faulted descriptor completes in its place in the
-translation order, with zero commands.
+which regions retire, which is not the descriptor order. A rejected or faulted descriptor completes in its place in
+the translation order, with zero commands.
 
 Registers
 ---------
@@ -188,16 +191,21 @@ offset   name           type  reset       fields
 0x30     XLAT_FLUSH     WO    .           any write invalidates every translation cache entry
 =======  =============  ====  ==========  ===============================================================
 
-Unlisted bits of a register read as zero, and a WO register reads as zero. Writes to RW registers honour s_axil_wstrb
-for each byte; a write to a WO register acts whatever its strobes. Clearing CONTROL.enable drops desc_ready within
-four core_clk cycles. A BIRsp is stale when its generation differs from the current one, when its entry holds no
-region that has sent its BISnp and not yet had its answer, or when it repeats an answer already taken. MISS_PAGE_LO
-and MISS_PAGE_HI keep the last missed page after it is answered, and only MISS_PAGE_HI[31] clears.
+Unlisted bits of a register read as zero, and a WO register reads as zero. Writes to RW registers honour
+s_axil_wstrb for each byte; a write to a WO register acts whatever its strobes. Clearing CONTROL.enable drops
+desc_ready within four core_clk cycles of the write's response. XLAT_FLUSH acts on lookups issued from the second
+core_clk cycle after its response, and a lookup issued before then may still hit. The set of a TIMING_APPLY is in
+use from the sixth mc_clk cycle after its response, or that many cycles after a transfer in progress has ended. A
+BIRsp is stale when its generation differs from the current one, when its entry holds no region that has sent its
+BISnp and not yet had its answer, or when it repeats an answer already taken. MISS_PAGE_LO and MISS_PAGE_HI keep the
+last missed page after it is answered, and only MISS_PAGE_HI[31] clears.
 
 STATUS.idle is set when the core domain holds no descriptor, region, completion or host read. STATUS.mc_ready is set
-when the issue unit has finished its flush handshake and loaded timers since its last reset or the last core reset.
-A write to a WO register has no effect while a previous one of the same register is still being carried out, and
-firmware polls the bit that it changes (MISS_PAGE_HI[31]) rather than counting on timing.
+when the issue unit has finished a flush handshake since its last reset or the last core reset, and has loaded timers
+since its last reset. A write to XLAT_FLUSH or REFILL_COMMIT has no effect while a previous one of the same register
+is still being carried out, and firmware polls the bit that it changes (MISS_PAGE_HI[31]) rather than counting on
+timing. A TIMING_APPLY that comes during a transfer is kept and carried out after it, with TIMING0 and TIMING1 as
+they then stand.
 
 The timer values are gaps between commands to one bank, counted from the cycle of one pim_cmd_valid to the cycle of
 the next, with a value of 0 treated as 1:
@@ -213,25 +221,29 @@ tCCD       PIM                  next PIM
 =========  ===================  ==================================================
 
 The issue unit sends nothing after any reset of its own until it has received one timer set. The cfg side sends the
-current TIMING0 and TIMING1 whenever it sees the mc domain leave reset, and on each TIMING_APPLY. A reset of the cfg
-domain alone leaves the timers in use unchanged, while TIMING0 and TIMING1 read their reset values until firmware
-writes them again.
+current TIMING0 and TIMING1 when it sees the mc domain leave reset, on each TIMING_APPLY, and after a reset of its
+own if the mc domain is then out of reset and the issue unit has loaded no set since its own reset. A reset of the
+cfg domain alone leaves the timers in use unchanged, while TIMING0 and TIMING1 read their reset values until
+firmware writes them again.
 
 Translation
 -----------
 
-Every page of a descriptor is looked up in the translation cache, in page order, before its region is allocated.
-A miss stops the descriptor, sets MISS_PAGE_HI[31] and shows the page number. Firmware writes REFILL and then
+Every page of a descriptor is looked up in the translation cache, in page order, before its region is allocated. A
+miss stops the descriptor, sets MISS_PAGE_HI[31] and shows the page number. Firmware writes REFILL and then
 REFILL_COMMIT. Without the fault bit the mapping is installed and the lookup is repeated. With it the descriptor
-completes with status 2 and no region. A mapping stays in the cache until it is evicted by a later refill to the same
-set or until XLAT_FLUSH or a core reset, which also empties the cache. A refill takes an invalid way of the set,
-else the way that a round-robin pointer shared by all sets names. The translations of a descriptor are kept with it from lookup to expansion, so a later refill
-or flush never changes the commands of a region that is already translated.
+completes with status 2 and no region. A mapping stays in the cache until it is evicted by a later refill to the
+same set or until XLAT_FLUSH or a core reset, which also empties the cache. The set is page number bits 7:0. A
+refill takes the lowest invalid way of the set, else the way that a round-robin pointer shared by all sets names.
+The pointer starts at 0 after a core reset, moves by one at each replacement and is kept by XLAT_FLUSH. The
+translations of a descriptor are kept with it from lookup to expansion, so a later refill or flush never changes the
+commands of a region that is already translated.
 
 Normal operation
 ----------------
 
-A descriptor is taken into the 64-entry queue, translated and given a region entry. From the cycle after allocation
+A descriptor is taken into the 64-entry queue, translated and given a region entry. While translation waits, the
+block takes 67 descriptors. From the cycle after allocation
 every host read that overlaps the region is held. The block then waits until every read that it accepted before the
 allocation and that overlaps the region has left on hostrd and has been reported on m2s_sent. Only then does it send
 one BISnp for the whole region. After the matching BIRsp, and at least ten core_clk cycles after the last such read
@@ -241,8 +253,9 @@ each), the region retires: its completion is queued and the reads held on it are
 Reads that overlap no allocated region leave on hostrd four core_clk cycles after they were taken on m2s_req, when
 hostrd_ready has stayed high and no released read takes the port first. m2s_sent_valid pulses with the read's tag in
 the cycle after its hostrd transfer, which is never later than the first cycle of a BISnp that waited for it. Reads
-can leave in an order other than the one they came in. A read released from the hold buffer waits at most eight
-cycles for a cycle without a passing read and then takes the port.
+can leave in an order other than the one they came in. Released reads take the port one at a time, each
+within eight cycles of its release or of the departure of the one before it, whichever is later, not counting cycles
+in which hostrd_ready is low.
 
 The issue unit keeps four credits for each bank, so at most four commands of a bank are unexecuted at any time. It
 sends at most one command each mc_clk cycle, chosen round-robin among banks whose next command meets its timers and
@@ -300,9 +313,10 @@ Resets
 
 Each domain has its own reset, asserted asynchronously and released on its own clock. Every reset must be held low
 for at least 40 ns with core_clk, mc_clk and cfg_clk running, which covers the synchronizers and handshakes on both
-sides. While a domain is in reset, and until it is ready again, no port of that domain accepts a transfer: desc_ready,
-m2s_req_ready and birsp_ready are low for the core domain, s_axil_awready, s_axil_wready and s_axil_arready for the cfg
-domain, and pim_cmd_valid is low for the mc domain.
+sides. While a domain is in reset, and until it is ready again, no port of that domain accepts a transfer:
+desc_ready, m2s_req_ready and birsp_ready are low for the core domain, s_axil_awready, s_axil_wready and
+s_axil_arready for the cfg domain, and pim_cmd_valid is low for the mc domain. Valids fall with the readies of their
+domain, so a core reset withdraws a read offered on hostrd that was not yet taken.
 
 ================  ===========================================================================================
 reset alone       effect
@@ -310,23 +324,32 @@ reset alone       effect
 core_rst_n        Discards every descriptor, region, completion and host read inside the block. The generation
                   bit flips, so a BIRsp for a BISnp sent before the reset is dropped and counted. The mc domain
                   flushes the bank queues and runs the flush handshake on pim_flush_req, and m2s_req_ready and
-                  desc_ready stay low until STATUS.mc_ready is set again.
+                  desc_ready stay low until STATUS.mc_ready is set again. MISS_PAGE_LO and MISS_PAGE_HI are
+                  cleared.
 mc_rst_n          pim_flush_req rises. Every allocated region is aborted. After the flush handshake and the
                   timer load, the aborted regions complete with status 1, their held reads are released, and
-                  descriptors that were not yet allocated go on normally.
+                  descriptors that were not yet allocated go on normally. desc_ready and m2s_req_ready are low
+                  until STATUS.mc_ready is set again. An aborted region may still send its BISnp, and then
+                  completes only after its BIRsp.
 cfg_rst_n         The AXI4-Lite slave and the registers return to their reset values. Traffic, timers in use,
                   a pending miss and the generation bit are unchanged.
 ================  ===========================================================================================
 
 When several resets overlap, the block behaves as after the last one released. After every reset the first transfer
-can be taken in the first cycle that its ready is high. A ready that was high can still be seen high at the first edge
-after an asynchronous assertion, and is low from the second. After core_rst_n is asserted the issue unit can still
-send up to five commands of the discarded regions before the flush, which the memory controller discards with the
-rest. pim_flush_req stays high through an mc reset that comes during a flush handshake, and the handshake goes on.
-A new handshake starts only after pim_flush_ack of the last one has fallen, except after an mc reset, which raises
-pim_flush_req at the first mc_clk edge even while the memory controller still holds pim_flush_ack. The block sends
-no command between the fall of pim_flush_req and the fall of pim_flush_ack, so the memory controller holds no PIM
-command at that point and a held pim_flush_ack is a valid answer. A core reset in that window raises pim_flush_req
-only after pim_flush_ack has fallen.
-An aborted region's completion counts the credits that the core domain received for it. After power-on, with every
-reset asserted together, the generation bit is 1.
+can be taken in the first cycle that its ready is high. A ready that was high can still be seen high at the first
+edge after an asynchronous assertion, and is low from the second. At power-on a ready or valid can still be seen
+high up to the fourth edge of its clock after the resets are asserted, so the neighbours offer no transfer before
+the fifth. After core_rst_n is asserted the issue unit can still send up to five commands of the discarded regions
+before the flush, which the memory controller discards with the rest. The block sends no command while pim_flush_req
+is high. pim_flush_req stays high through an mc reset that comes during a flush handshake, and the handshake goes
+on. A new handshake starts only after pim_flush_ack of the last one has fallen, except after an mc reset, which
+raises pim_flush_req at the first mc_clk edge even while the memory controller still holds pim_flush_ack. The block
+sends no command between the fall of pim_flush_req and the fall of pim_flush_ack, so the memory controller holds no
+PIM command at that point and a held pim_flush_ack is a valid answer. A core reset in that window raises
+pim_flush_req only after pim_flush_ack has fallen. An aborted region's completion counts the credits that the core
+domain received for it.
+
+The generation bit is 1 after all three resets have been low together for at least 10 ns, as at power-on, because
+the block then cannot tell the reset from power-on. A shorter overlap of all three can leave it either way. Every
+other core reset flips it, whichever reset overlaps it. A core reset asserted less than five core_clk cycles after
+the release of the one before can leave the bit flipped once for both.

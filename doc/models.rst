@@ -234,7 +234,7 @@ These five are still to be written into the specification or the interface docum
 - The one-bit generation separates two consecutive core resets only. A snoop must be answered, or discarded by the
   controller, before the next core reset, which the interface's rule on controller resets ensures.
 - A released read that loses hostrd to a passing read counts one cycle of waiting. Cycles in which hostrd_ready is
-  low do not count. The oldest released read goes first.
+  low do not count. Released reads go round-robin over the hold-buffer entries.
 - A retired entry can be allocated again from the next cycle, since allocation sees the table as it stood at the
   start of the cycle.
 - C4 is one register that a C3 read may refill in the cycle it empties, using that cycle's hostrd_ready.

@@ -79,8 +79,9 @@ cycle N and from the masks in C3 and the hold buffer, so a read never waits on a
 m2s_req_ready comes from a register driven by a reservation count. Every accepted read reserves a hold-buffer entry,
 and returns it when it leaves C3 without parking or when it is released from the hold buffer. Ready for the next
 cycle is high only while one entry stays unreserved after this cycle's acceptance, so every read in C1 to C3 always
-has an entry (DR-2). When hostrd_ready is low an unconflicted read parks with an empty mask and leaves as soon as the
-port is free. At one conflict-free read per cycle at most five entries are reserved, so the full rate holds.
+has an entry (DR-2). The count takes every cycle in which m2s_req_ready is high as an acceptance, so with 15 entries
+reserved and no read offered ready is high every other cycle. When hostrd_ready is low an unconflicted read parks
+with an empty mask and leaves as soon as the port is free. At one conflict-free read per cycle at most five entries are reserved, so the full rate holds.
 A released read takes hostrd in a cycle with no passing read. After eight cycles of waiting it takes the port anyway,
 and the passing read in C3 parks with an empty mask on the entry it already reserved.
 
@@ -322,7 +323,8 @@ design, at a depth of 32, gave 79,746 cells with 19,841 flops and 17,509 um2 of 
 so we set the depth to 24, the accepted value nearest the planned size. At 24 synthesis gives 74,895 cells, with 18,691
 flops. Most of the excess over the plan is storage that the function needs: the issue unit's two-entry head buffers
 (3,776 flops) and per-bank DRAM timers, the sequencer's page FIFO and 32 expansion cursors, and the hold buffer with its
-two masks per read.
+two masks per read. Regions whose commands cannot yet be expanded keep their pages in the page FIFO and the
+cursors, so above a depth of 32 allocation can stop with tracker entries free.
 
 The 50,000 placed instances of the requirements were an estimate made before the function was sized. The corrected
 plan counts what the function needs at the smallest depth, and gives the clock tree and hold repair budgets of their
