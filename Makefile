@@ -8,7 +8,7 @@ CI_STEPS := function units xcheck flow early damaged
 
 include flow/flow.mk
 
-.PHONY: lint cases model bench mutants units xcheck xcheck-final signoff signoff-run ci ci-function ci-units ci-xcheck ci-flow ci-early ci-damaged clean
+.PHONY: lint cases model bench mutants units xcheck xcheck-final signoff signoff-checks signoff-run ci ci-function ci-units ci-xcheck ci-flow ci-early ci-damaged clean
 
 lint:
 	verilator --lint-only -Wall -Wno-DECLFILENAME --top-module handaxe_pce tests/occ/kit_cells.sv macros/*.sv $(RTL)
@@ -47,11 +47,18 @@ signoff:
 	mkdir -p build/signoff-steps
 	@echo "== gds"; $(MAKE) --no-print-directory gds > build/signoff-steps/gds.log 2>&1; \
 	  echo $$? > build/signoff-steps/gds.rc; tail -4 build/signoff-steps/gds.log
+	@$(MAKE) --no-print-directory signoff-checks SIGNOFF_REPORTED="$(SIGNOFF_STEPS)"
+
+# The checks alone, on the layout in build/
+SIGNOFF_REPORTED ?= $(SIGNOFF_CHECKS)
+
+signoff-checks:
+	mkdir -p build/signoff-steps
 	@for step in $(SIGNOFF_CHECKS); do \
 	  ( $(MAKE) --no-print-directory $$step > build/signoff-steps/$$step.log 2>&1; \
 	    echo $$? > build/signoff-steps/$$step.rc ) & \
 	done; wait
-	@passed=0; failed=0; for step in $(SIGNOFF_STEPS); do \
+	@passed=0; failed=0; for step in $(SIGNOFF_REPORTED); do \
 	  echo "== $$step"; tail -4 build/signoff-steps/$$step.log; \
 	  if [ "$$(cat build/signoff-steps/$$step.rc)" = 0 ]; then passed=$$((passed + 1)); \
 	  else failed=$$((failed + 1)); echo "failed: $$step (build/signoff-steps/$$step.log)"; fi; \

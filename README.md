@@ -89,7 +89,8 @@ Sign-off
 
 `make signoff` rebuilds the layout from a clean checkout to GDS (synthesis, floorplan, placement, clock tree, global
 and detailed route, the hold ECO on the routed database, fill), then runs `signoff run signoff/handaxe_pce.toml` and
-every own check on the result. No step stops the others, and the status of each is printed at the end. `NUM_CORES` and
+every own check on the result. No step stops the others, and the status of each is printed at the end. `make
+signoff-checks` runs the checks alone on the layout in build/. `NUM_CORES` and
 `FLOW_CPUS` set the flow's threads and cores. On 14 threads the GDS took 2 h 51 min and 3 h 01 min (runs of f85ce57
 and 7e0232e), of it the two detailed routes 1 h to 1 h 10 min each at up to 37 GB, and the checks 28 and 34 min more.
 The own checks cover the targets that the command does not measure:
