@@ -182,6 +182,11 @@ def main():
         blockages.append({"box": [round(bank_x - 4.0, 3), round(low, 3), round(x1, 3), round(high, 3)],
                           "max_density": 0, "soft": True})
 
+    # The wires of every desc pin beside the descriptor queue come down past its south-west corner. In the run of
+    # e4f3dd5 their port and hold buffers (199 cells) filled that corner, and global routing left 18 overflows there.
+    blockages.append({"box": [round(x0, 3), round(desc_bottom - 8.0, 3), round(x0 + 14.0, 3), round(desc_bottom, 3)],
+                      "max_density": 0, "soft": True})
+
     # Pins: edge, layer and span along the edge (um, absolute)
     pins = []
 
