@@ -103,9 +103,6 @@ export SRAM_CLOCK_BUFFER = BUFx12_ASAP7_75t_SL
 export SKIP_VT_SWAP = 1
 export SKIP_CRIT_VT_SWAP = 1
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/global_route_pre.tcl
-# The clock-root column under the M7 supply bundle at x 88 um and the macro edge below the desc pins can end with a
-# few overflows (4 in the run of a674994); the detailed router takes them, as it takes the ECO's incremental route.
-export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -allow_congestion
 
 # ECO
 # Hold against the functional constraints and extracted parasitics of the routed block (runs/eco_hold.rst)
