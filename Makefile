@@ -14,7 +14,7 @@ lint:
 	verilator --lint-only -Wall -Wno-DECLFILENAME --top-module handaxe_pce tests/occ/kit_cells.sv macros/*.sv $(RTL)
 
 cases:
-	$(PYTHON) model/pce_model.py --out tests/cases
+	$(PYTHON) model/pce_model.py tests/cases
 
 model:
 	$(MAKE) -C model
