@@ -300,7 +300,7 @@ def ordering(command):
     return case
 
 
-def reset_case(name, seed, command):
+def reset_case(name, seed, command, extras=()):
     """Descriptors for the reset runs: small regions over 8 banks, reused through the run."""
     case = Case(name, command)
     build = Builder(case, seed)
@@ -312,6 +312,8 @@ def reset_case(name, seed, command):
             size = build.random.choice([0, 3, 5, 7])
             column = build.random.randrange(0, 128 >> size) << size if size < 7 else 0
             build.descriptor(page_line(page, column), size)
+    for extra in extras:
+        extra(build)
     return case
 
 
@@ -417,6 +419,7 @@ def registers(command):
     # 2: its BIRsp is sent twice; 3: a region after the test-mode segment
     build.descriptor(page_line(REGION_PAGE, 0x20), 4)
     build.descriptor(page_line(REGION_PAGE, 0x60), 3)
+    early_regions(build)
     return case
 
 
@@ -473,9 +476,50 @@ def models(command):
     return case
 
 
+def generation_regions(build):
+    """The generation bit after core and cfg resets that overlap, on banks 4 and 12, which the reset runs leave free."""
+    case = build.case
+    page = REGION_PAGE + 0x40
+    build.map_page(page, 4)
+    build.map_page(page + 1, 12)
+    # a region after all three resets, 24 regions whose snoops stay unanswered across the next resets, then one
+    # region after each of four more combinations
+    case.notes["generation_first"] = len(case.descriptors)
+    build.descriptor(page_line(page, 0x40), 3)
+    for index in range(24):
+        build.descriptor(page_line(page + 1, 4 * index), 2)
+    for index in range(4):
+        build.descriptor(page_line(page, 8 * index), 3)
+
+
+def timer_regions(build):
+    """Two regions of four lines on bank 14 after each combination of resets."""
+    case = build.case
+    page = REGION_PAGE + 0x42
+    build.map_page(page, 14)
+    case.notes["timers_first"] = len(case.descriptors)
+    for index in range(12):
+        build.descriptor(page_line(page, 4 * index), 2)
+
+
+def early_regions(build):
+    """Regions whose BIRsp is taken before their BISnp, or at its edge, on bank 10."""
+    case = build.case
+    page = REGION_PAGE + 0x40
+    build.map_page(page, 10)
+    # the first brings the page into the cache, the second is answered at the edge of its BISnp, the other eight
+    # have k from 0 to 7
+    case.notes["early_first"] = len(case.descriptors)
+    build.descriptor(page_line(page, 0x7F), 0)
+    build.descriptor(page_line(page, 0x40), 3)
+    for size in range(8):
+        build.descriptor(page_line(page), size)
+
+
 def all_cases(command):
     return [workload(command), conflict(command), ordering(command), reset_case("reset_core", 4, command),
-            reset_case("reset_mc", 5, command), reset_case("reset_cfg", 6, command), reset_sweep(command),
+            reset_case("reset_mc", 5, command),
+            reset_case("reset_cfg", 6, command, (generation_regions, timer_regions)), reset_sweep(command),
             translation(command), registers(command), random_mix(1, command), random_mix(2, command),
             models(command)]
 

@@ -404,8 +404,9 @@ module handaxe_pce_tb;
         reset_alone(2);
       end
     join
-    if (core && cfg) begin
-      generation = -1;
+    // Every reset overlaps the others here; only all three together set the generation bit, as at power-on
+    if (core && mc && cfg) begin
+      generation = 1;
     end
   endtask
 
@@ -583,6 +584,14 @@ module handaxe_pce_tb;
     generation = int'(data[2]);
   endtask
 
+  task automatic expect_generation(input string when);
+    logic [31:0] data;
+    firmware.status(data);
+    if (int'(data[2]) != generation) begin
+      fail($sformatf("STATUS %h %s: generation %0d, expected %0d", data, when, data[2], generation));
+    end
+  endtask
+
   task automatic program_timers(input logic [31:0] timing0, input logic [31:0] timing1, input int applies = 1);
     firmware.write(TIMING0, timing0);
     firmware.write(TIMING1, timing1);
@@ -596,7 +605,7 @@ module handaxe_pce_tb;
     @(posedge cfg_clk);
     firmware.wait_mc_ready();
     enable();
-    read_generation();
+    expect_generation("after power-on");
     firmware.service_enable = 1;
   endtask
 
@@ -1124,6 +1133,10 @@ module handaxe_pce_tb;
     // An mc reset after the cfg reset loads what the registers hold now
     core_wait(200);
     reset_alone(1);
+    wait_quiet();
+
+    generation_overlaps(case_index("generation_first"));
+    timers_after_overlaps(case_index("timers_first"));
     final_checks();
   endtask
 
@@ -1717,9 +1730,9 @@ module handaxe_pce_tb;
     release_cfg();
     release_mc();
     release_core();
-    generation = -1;
+    generation = 1;
     firmware.wait_mc_ready();
-    read_generation();
+    expect_generation("after every reset together");
   endtask
 
   // Run: registers
@@ -1738,10 +1751,9 @@ module handaxe_pce_tb;
       firmware.expect_register(8'(register_offset[index]), register_reset[index], 32'hFFFFFFFF, "reset value");
     end
     firmware.status(data);
-    if (data[0] != 1'b1 || data[1] != 1'b1 || data[3] != 1'b0 || data[15:8] != 0) begin
+    if (data[0] != 1'b1 || data[1] != 1'b1 || data[2] != 1'b1 || data[3] != 1'b0 || data[15:8] != 0) begin
       fail($sformatf("STATUS %h after reset", data));
     end
-    generation = int'(data[2]);
 
     // Address bits 1:0 are ignored
     for (int low = 1; low < 4; low++) begin
@@ -1892,6 +1904,8 @@ module handaxe_pce_tb;
       fail($sformatf("STALE_BIRSP %0d after a BIRsp sent twice, %0d stale responses were sent", data, stale_sent));
     end
     memory.pre_hold[bank] = 1'b0;
+    wait_quiet();
+    birsp_before_snoop(case_index("early_first"));
     final_checks();
 
     // Test mode, then every reset and a region in functional mode again
@@ -2133,6 +2147,328 @@ module handaxe_pce_tb;
     final_checks();
   endtask
 
+  // The generation bit after core and cfg resets that overlap (reset_cfg run)
+  task automatic wait_bisnp_offered(input int limit = 2000);
+    int waited;
+    waited = 0;
+    do begin
+      @(negedge core_clk);
+      waited++;
+      if (waited > limit) begin
+        fail($sformatf("no BISnp offered after %0d cycles", limit));
+        break;
+      end
+    end while (!bisnp_valid);
+  endtask
+
+  // After the resets: the generation in STATUS and in the next region's BISnp
+  task automatic generation_after(input string what, input int index, input int expected);
+    firmware.wait_mc_ready();
+    generation = expected;
+    expect_generation(what);
+    enable();
+    firmware.service_enable = 1;
+    host.submit(index);
+    wait_snooped(index);
+    if (int'(host.last_bisnp_tag[6]) != expected) begin
+      fail($sformatf("BISnp tag %h %s, expected generation %0d", host.last_bisnp_tag, what, expected));
+    end
+  endtask
+
+  task automatic generation_overlaps(input int first);
+    logic [31:0] data;
+    logic [6:0] old_tag;
+    int previous;
+    int index;
+    if (first < 0) begin
+      return;
+    end
+
+    // All three together, as at power-on: the bit is 1 whatever it was
+    firmware.pause_service();
+    fork
+      reset_alone(0);
+      reset_alone(1);
+      reset_alone(2);
+    join
+    generation_after("after all three resets together", first, 1);
+    wait_completed(first);
+
+    // Every tracker entry waits for its BIRsp when the resets come
+    host.birsp_hold = 1;
+    for (index = first + 1; index < first + 25; index++) begin
+      host.submit(index);
+    end
+    wait_snooped(first + 24);
+
+    // cfg reset, and five core_clk cycles later a core reset that is released last: the bit flips
+    firmware.pause_service();
+    previous = generation;
+    fork
+      reset_alone(2);
+      begin
+        core_wait(5);
+        reset_alone(0, 60.0);
+      end
+    join
+    index = first + 25;
+    generation_after("after a cfg reset and a core reset released last", index, 1 - previous);
+
+    // Every entry held a snoop before the resets, so the answer to the one of this region's entry arrives now. It
+    // must not start the region.
+    old_tag = {previous[0], host.last_bisnp_tag[5:0]};
+    host.stale_birsp(old_tag);
+    core_wait(60);
+    if (descriptors[index].sent != 0) begin
+      fail($sformatf("descriptor %0d: %0d commands after the BIRsp of tag %h, the answer to a snoop before the resets",
+                     index, descriptors[index].sent, old_tag));
+    end
+    firmware.read(STALE_BIRSP, data);
+    if (data != 32'd1) begin
+      fail($sformatf("STALE_BIRSP %0d after the BIRsp of a snoop from before the core reset, expected 1", data));
+    end
+    host.birsp_hold = 0;
+    wait_completed(index);
+
+    // Both asserted together: the bit flips
+    firmware.pause_service();
+    previous = generation;
+    fork
+      reset_alone(0);
+      reset_alone(2);
+    join
+    generation_after("after a core reset and a cfg reset asserted together", first + 26, 1 - previous);
+    wait_completed(first + 26);
+
+    // All three again, now from 1, so that a flip would show
+    firmware.pause_service();
+    fork
+      reset_alone(0);
+      reset_alone(1);
+      reset_alone(2);
+    join
+    generation_after("after all three resets together from 1", first + 27, 1);
+    wait_completed(first + 27);
+
+    // cfg reset wholly inside the core reset: the bit flips
+    firmware.pause_service();
+    previous = generation;
+    fork
+      reset_alone(0, 60.0);
+      begin
+        #(10.0);
+        reset_alone(2);
+      end
+    join
+    generation_after("after a cfg reset inside a core reset", first + 28, 1 - previous);
+    wait_completed(first + 28);
+  endtask
+
+  // The timers in use after core and cfg resets that overlap (reset_cfg run)
+  localparam logic [31:0] APPLIED_TIMING0 = 32'h070B1E09;
+  localparam logic [31:0] APPLIED_TIMING1 = 32'h03;
+
+  // Two regions of four lines on one bank: ACT to PIM, PIM to PIM, ACT to PRE and PRE to the next ACT, against the
+  // gaps that the applied set gives
+  task automatic timer_pair(input int first, input string what);
+    int trcd;
+    int tras;
+    int trp;
+    int twr;
+    int tccd;
+    int expected[4];
+    int seen[4];
+    trcd = int'(APPLIED_TIMING0[7:0]);
+    tras = int'(APPLIED_TIMING0[15:8]);
+    trp = int'(APPLIED_TIMING0[23:16]);
+    twr = int'(APPLIED_TIMING0[31:24]);
+    tccd = int'(APPLIED_TIMING1[7:0]);
+    expected[0] = trcd;
+    expected[1] = tccd;
+    expected[2] = (trcd + 3 * tccd + twr > tras) ? trcd + 3 * tccd + twr : tras;
+    expected[3] = trp;
+    probe_bank = bank_sequences_bank(first);
+    probe_kinds.delete();
+    probe_times.delete();
+    host.submit(first);
+    host.submit(first + 1);
+    wait_completed(first + 1);
+    if (probe_kinds.size() != 12 || probe_kinds[0] != KIND_ACT || probe_kinds[5] != KIND_PRE
+        || probe_kinds[6] != KIND_ACT) begin
+      fail($sformatf("%s: %0d commands on bank %0d, not two sequences of six", what, probe_kinds.size(), probe_bank));
+      return;
+    end
+    // PIM to PIM shows the first of the three gaps that differs from tCCD
+    seen[0] = int'(mc_cycles(probe_times[0], probe_times[1]));
+    seen[1] = tccd;
+    for (int position = 1; position < 4; position++) begin
+      if (seen[1] == tccd) begin
+        seen[1] = int'(mc_cycles(probe_times[position], probe_times[position + 1]));
+      end
+    end
+    seen[2] = int'(mc_cycles(probe_times[0], probe_times[5]));
+    seen[3] = int'(mc_cycles(probe_times[5], probe_times[6]));
+    say($sformatf("%s: ACT to PIM %0d, PIM to PIM %0d, ACT to PRE %0d, PRE to ACT %0d mc_clk cycles", what, seen[0],
+                  seen[1], seen[2], seen[3]));
+    if (seen[0] != expected[0] || seen[1] != expected[1] || seen[2] != expected[2] || seen[3] != expected[3]) begin
+      fail({$sformatf("%s: ACT to PIM %0d, PIM to PIM %0d, ACT to PRE %0d, PRE to ACT %0d; ", what, seen[0], seen[1],
+                      seen[2], seen[3]),
+            $sformatf("the applied set gives %0d, %0d, %0d, %0d", expected[0], expected[1], expected[2], expected[3])});
+    end
+  endtask
+
+  // Firmware sets CONTROL.enable again and writes no timer register
+  task automatic resume_after_reset();
+    firmware.wait_mc_ready();
+    enable();
+    firmware.service_enable = 1;
+  endtask
+
+  // Applied again before each combination, so that one combination's result does not carry into the next
+  task automatic apply_timers();
+    program_timers(APPLIED_TIMING0, APPLIED_TIMING1, 1);
+    while ($realtime <= timer_settle) begin
+      @(posedge cfg_clk);
+    end
+  endtask
+
+  task automatic timers_after_overlaps(input int first);
+    if (first < 0) begin
+      return;
+    end
+    apply_timers();
+    timer_pair(first, "after TIMING_APPLY");
+
+    // Core and cfg resets together
+    firmware.pause_service();
+    fork
+      reset_alone(0);
+      reset_alone(2);
+    join
+    firmware.expect_register(TIMING0, 32'h180D1A0D, 32'hFFFFFFFF, "TIMING0 after the core and cfg resets");
+    resume_after_reset();
+    timer_pair(first + 2, "after core and cfg resets together");
+
+    // cfg reset first, core reset released last
+    apply_timers();
+    firmware.pause_service();
+    fork
+      reset_alone(2);
+      begin
+        core_wait(5);
+        reset_alone(0, 60.0);
+      end
+    join
+    resume_after_reset();
+    timer_pair(first + 4, "after a cfg reset and a core reset released last");
+
+    // Each alone, and a core reset well after a cfg reset
+    apply_timers();
+    firmware.pause_service();
+    reset_alone(2);
+    resume_after_reset();
+    timer_pair(first + 6, "after a cfg reset alone");
+    apply_timers();
+    reset_alone(0);
+    resume_after_reset();
+    timer_pair(first + 8, "after a core reset alone");
+    apply_timers();
+    firmware.pause_service();
+    reset_alone(2);
+    #(200.0);
+    reset_alone(0);
+    resume_after_reset();
+    timer_pair(first + 10, "after a cfg reset and a later core reset");
+    probe_bank = -1;
+  endtask
+
+  // A BIRsp for a BISnp that is offered but not yet taken, or taken at the same edge (registers run)
+  task automatic wait_answer_taken(input int answers_before, input int limit = 200);
+    int waited;
+    waited = 0;
+    while (host.birsp_count == answers_before) begin
+      @(posedge core_clk);
+      waited++;
+      if (waited > limit) begin
+        fail($sformatf("BIRsp not taken after %0d cycles", limit));
+        break;
+      end
+    end
+  endtask
+
+  task automatic birsp_before_snoop(input int first);
+    logic [31:0] data;
+    logic [31:0] stale_before;
+    logic [6:0] tag;
+    int snoops_before;
+    int answers_before;
+    if (first < 0) begin
+      return;
+    end
+    firmware.read(STALE_BIRSP, stale_before);
+
+    // The page into the translation cache
+    host.submit(first);
+    wait_completed(first);
+
+    // The BIRsp taken at the same edge as its BISnp
+    host.bisnp_ready_percent = 0;
+    host.birsp_hold = 1;
+    host.submit(first + 1);
+    wait_bisnp_offered();
+    tag = bisnp_tag;
+    @(posedge core_clk);
+    #(0.2);
+    snoops_before = host.bisnp_count;
+    answers_before = host.birsp_count;
+    host.bisnp_ready_percent = 100;
+    host.stale_birsp(tag);
+    repeat (2) @(posedge core_clk);
+    #(0.01);
+    if (host.bisnp_count != snoops_before + 1 || host.birsp_count != answers_before + 1) begin
+      fail($sformatf("the BISnp (%0d taken) and the BIRsp (%0d taken) of tag %h did not meet at one edge",
+                     host.bisnp_count - snoops_before, host.birsp_count - answers_before, tag));
+    end
+    core_wait(40);
+    if (descriptors[first + 1].sent != 0) begin
+      fail($sformatf("descriptor %0d: %0d commands after a BIRsp taken at the edge of its BISnp (tag %h)", first + 1,
+                     descriptors[first + 1].sent, tag));
+    end
+    firmware.read(STALE_BIRSP, data);
+    if (data != stale_before + 1) begin
+      fail($sformatf("STALE_BIRSP %0d after the BIRsp taken with its BISnp, expected %0d", data, stale_before + 1));
+    end
+    host.birsp_hold = 0;
+    wait_completed(first + 1);
+
+    // k from 0 to 7: the BIRsp is taken while its BISnp waits on bisnp_ready
+    for (int index = first + 2; index <= first + 9; index++) begin
+      host.bisnp_ready_percent = 0;
+      snoops_before = host.bisnp_count;
+      host.submit(index);
+      wait_bisnp_offered();
+      tag = bisnp_tag;
+      answers_before = host.birsp_count;
+      host.stale_birsp(tag);
+      wait_answer_taken(answers_before);
+      core_wait(40);
+      if (host.bisnp_count != snoops_before) begin
+        fail($sformatf("descriptor %0d: BISnp taken with bisnp_ready low", index));
+      end
+      if (descriptors[index].sent != 0) begin
+        fail($sformatf("descriptor %0d (k %0d): %0d commands while its BISnp (tag %h) is still offered", index,
+                       descriptors[index].size, descriptors[index].sent, tag));
+      end
+      firmware.read(STALE_BIRSP, data);
+      if (data != stale_before + 32'(index - first)) begin
+        fail($sformatf("STALE_BIRSP %0d with descriptor %0d's answer taken before its BISnp, expected %0d", data, index,
+                       stale_before + 32'(index - first)));
+      end
+      host.bisnp_ready_percent = 100;
+      wait_completed(index);
+    end
+  endtask
+
   // Run selection
   initial begin
     string case_name;
@@ -2159,6 +2495,7 @@ module handaxe_pce_tb;
     release_mc();
     #(real'($urandom % 1000) / 500.0);
     release_core();
+    generation = 1;
     run_start = $realtime;
     case (test)
       "workload": test_workload();

@@ -171,6 +171,7 @@ package pce_tb_pkg;
   int register_reset[$];
   int register_writable[$];
   logic [38:0] free_page = 39'h8000;
+  int case_note[string];
 
   // Firmware page table and the memory controller's map back from bank and row
   int page_bank[logic [38:0]];
@@ -281,6 +282,15 @@ package pce_tb_pkg;
     return 1'b1;
   endfunction
 
+  // Index of a descriptor that the case file names in a note; a missing note fails the run
+  function automatic int case_index(string name);
+    if (!case_note.exists(name)) begin
+      fail($sformatf("the case file has no note %s", name));
+      return -1;
+    end
+    return case_note[name];
+  endfunction
+
   function automatic void load_case(string path);
     int handle;
     string text;
@@ -377,6 +387,7 @@ package pce_tb_pkg;
         string name;
         logic [63:0] value;
         count = $sscanf(text, "note %s %h", name, value);
+        case_note[name] = int'(value);
         if (name == "free_page") begin
           free_page = 39'(value);
         end
@@ -764,6 +775,8 @@ package pce_tb_pkg;
     return snoop;
   endfunction
 
+  // An answer counts only for a BISnp taken at an earlier edge; one offered but not yet taken, or taken at the same
+  // edge, leaves the answer stale
   function automatic void birsp_sent(logic [6:0] tag);
     bit matched;
     matched = 1'b0;
@@ -774,7 +787,7 @@ package pce_tb_pkg;
       snoop_c snoop;
       snoop = snoops[index];
       if (!snoop.discarded && !snoop.birsp_done && snoop.entry == int'(tag[5:0])
-          && snoop.generation == int'(tag[6])) begin
+          && snoop.generation == int'(tag[6]) && snoop.seen < $realtime - 0.5 * core_period) begin
         snoop.birsp_done = 1'b1;
         snoop.birsp_time = $realtime;
         if (snoop.abort_pending || snoop.abort_released) begin
@@ -865,7 +878,7 @@ package pce_tb_pkg;
                        command.word[63:58], descriptor.snoop.entry));
       end
       if (!descriptor.snoop.birsp_done || descriptor.snoop.birsp_time >= command.arrival) begin
-        fail($sformatf("command %h of descriptor %0d before its BIRsp", command.word, index));
+        fail($sformatf("command %h of descriptor %0d before a BIRsp taken after its BISnp", command.word, index));
       end
       if (!descriptor.started) begin
         descriptor.started = 1'b1;
@@ -876,6 +889,11 @@ package pce_tb_pkg;
       end
     end
   endfunction
+
+  // Command times of one bank, for runs that measure its timer gaps
+  int probe_bank = -1;
+  int probe_kinds[$];
+  realtime probe_times[$];
 
   function automatic command_c command_seen(logic [63:0] word);
     command_c command;
@@ -900,6 +918,10 @@ package pce_tb_pkg;
     end
     bank_unexecuted[bank]++;
     check_timers(bank, command.kind);
+    if (bank == probe_bank) begin
+      probe_kinds.push_back(command.kind);
+      probe_times.push_back(command.arrival);
+    end
     if (command.kind == 3) begin
       fail($sformatf("command %h of kind 3", word));
     end
