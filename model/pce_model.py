@@ -507,13 +507,15 @@ def early_regions(build):
     case = build.case
     page = REGION_PAGE + 0x40
     build.map_page(page, 10)
-    # the first brings the page into the cache, the second is answered at the edge of its BISnp, the other eight
-    # have k from 0 to 7
+    # the first brings the page into the cache, the second is answered at the edge of its BISnp, the next eight
+    # have k from 0 to 7, and the last eight are allocated together behind one held BISnp
     case.notes["early_first"] = len(case.descriptors)
     build.descriptor(page_line(page, 0x7F), 0)
     build.descriptor(page_line(page, 0x40), 3)
     for size in range(8):
         build.descriptor(page_line(page), size)
+    for index in range(8):
+        build.descriptor(page_line(page, 0x48 + 4 * index), 2)
 
 
 def all_cases(command):

@@ -2467,6 +2467,45 @@ module handaxe_pce_tb;
       host.bisnp_ready_percent = 100;
       wait_completed(index);
     end
+
+    // Eight regions allocated behind one BISnp held on bisnp_ready, and a BIRsp for every entry of the generation:
+    // each is stale, whether its entry holds no region, one whose BISnp waits to be picked, or the one offered
+    host.bisnp_ready_percent = 0;
+    for (int index = first + 10; index < first + 18; index++) begin
+      host.submit(index);
+    end
+    wait_bisnp_offered();
+    for (int polls = 0; polls < 200; polls++) begin
+      firmware.status(data);
+      if (data[15:8] == 8'd8) begin
+        break;
+      end
+    end
+    if (data[15:8] != 8'd8) begin
+      fail($sformatf("STATUS %h: %0d regions allocated behind the held BISnp, not 8", data, data[15:8]));
+    end
+    firmware.read(STALE_BIRSP, stale_before);
+    answers_before = host.birsp_count;
+    for (int entry = 0; entry < 24; entry++) begin
+      host.stale_birsp({generation[0], 6'(entry)});
+    end
+    for (int waited = 0; waited < 200 && host.birsp_count < answers_before + 24; waited++) begin
+      @(posedge core_clk);
+    end
+    core_wait(40);
+    for (int index = first + 10; index < first + 18; index++) begin
+      if (descriptors[index].sent != 0) begin
+        fail($sformatf("descriptor %0d: %0d commands after BIRsps taken before its BISnp", index,
+                       descriptors[index].sent));
+      end
+    end
+    firmware.read(STALE_BIRSP, data);
+    if (data != stale_before + 24) begin
+      fail($sformatf("STALE_BIRSP %0d after a BIRsp for each of the 24 entries with no BISnp taken, expected %0d",
+                     data, stale_before + 24));
+    end
+    host.bisnp_ready_percent = 100;
+    wait_completed(first + 17);
   endtask
 
   // Run selection
