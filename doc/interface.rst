@@ -350,6 +350,7 @@ pim_flush_req only after pim_flush_ack has fallen. An aborted region's completio
 domain received for it.
 
 The generation bit is 1 after all three resets have been low together for at least 10 ns, as at power-on, because
-the block then cannot tell the reset from power-on. A shorter overlap of all three can leave it either way. Every
-other core reset flips it, whichever reset overlaps it. A core reset asserted less than five core_clk cycles after
-the release of the one before can leave the bit flipped once for both.
+the block then cannot tell the reset from power-on. A shorter overlap of all three, or one of them asserted less
+than 15 ns after another's release, can leave it either way. Every other core reset flips it, whichever reset
+overlaps it. A core reset asserted less than five core_clk cycles after the release of the one before can leave the
+bit flipped once for both.
