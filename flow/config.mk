@@ -103,6 +103,8 @@ export SRAM_CLOCK_BUFFER = BUFx12_ASAP7_75t_SL
 export SKIP_VT_SWAP = 1
 export SKIP_CRIT_VT_SWAP = 1
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/global_route_pre.tcl
+# The last overflows at the descriptor macro's corner still fell at the 30th rip-up iteration.
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 50 -congestion_report_iter_step 10 -verbose
 
 # ECO
 # Hold against the functional constraints and extracted parasitics of the routed block (runs/eco_hold.rst)
