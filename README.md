@@ -146,8 +146,8 @@ passes on the routed netlist of the run of e2e5680 as well (runs/signoff_8d0794e
 Commit e4f3dd5 changed the RTL again, because release 1.1 broke three rules of the Handaxe-PCE interface (sections
 Resets and Registers). A core reset that a cfg reset overlapped did not flip the generation bit, overlapping core
 and cfg resets loaded the reset values of TIMING0 and TIMING1 into the issue unit, and a BIRsp taken while its BISnp
-was still offered started the region. The reset_cfg and registers runs of the bench test each of the three, fail on the RTL of release 1.1 and pass on
-e4f3dd5.
+was still offered started the region. The reset_cfg and registers runs of the bench test each of the three, fail on
+the RTL of release 1.1 and pass on e4f3dd5.
 
 signoff/pending is empty: no item is open.
 
