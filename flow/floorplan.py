@@ -184,8 +184,9 @@ def main():
 
     # The wires of every desc pin beside the descriptor queue come down past its south-west corner. In the run of
     # e4f3dd5 their port and hold buffers (199 cells) filled that corner, and global routing left 18 overflows there.
-    # A soft blockage still left 131 of them, which detailed placement and the tree's hold repair put back.
-    blockages.append({"box": [round(x0, 3), round(desc_bottom - 10.0, 3), round(x0 + 20.0, 3), round(desc_bottom, 3)],
+    # A soft blockage still left 131 of them, which detailed placement and the tree's hold repair put back. The hard
+    # one starts clear of the rows' end caps.
+    blockages.append({"box": [round(x0 + 0.5, 3), round(desc_bottom - 10.0, 3), round(x0 + 20.5, 3), round(desc_bottom, 3)],
                       "max_density": 0, "soft": False})
 
     # Pins: edge, layer and span along the edge (um, absolute)
