@@ -38,8 +38,8 @@ units:
 # Sign-off from a clean checkout: the flow to GDS, then the sign-off command and every own check on the result, side
 # by side. No step stops the others, and each one's status is reported at the end.
 # NUM_CORES and FLOW_CPUS pass on to the flow.
-SIGNOFF_CHECKS := signoff-run scan-shift clock-trace clock-skew final-checks occ-pulse xcheck xcheck-final routed-picture \
-  handoff-checked
+SIGNOFF_CHECKS := signoff-run scan-shift clock-trace clock-skew scan-enable final-checks occ-pulse xcheck xcheck-final \
+  routed-picture handoff-checked
 SIGNOFF_STEPS := gds $(SIGNOFF_CHECKS)
 
 signoff:

@@ -234,3 +234,33 @@ handoff-checked:
 	$(MAKE) --no-print-directory handoff
 	$(MAKE) --no-print-directory check-views
 	$(MAKE) --no-print-directory check-views-fail
+
+# scan_en against the controllers' launch pulse, one corner a session
+SCAN_ENABLE_ODB ?= $(FINAL_ODB)
+SCAN_ENABLE_SPEF ?= $(FINAL_SPEF)
+SCAN_ENABLE_FINAL ?= 1
+SCAN_ENABLE = $(CHECK_ROUTED) RUN_SCRIPT=$(PROJECT_ROOT)/scripts/scan_enable.tcl SCAN_ENABLE_ODB=$(SCAN_ENABLE_ODB) \
+  SCAN_ENABLE_SPEF=$(SCAN_ENABLE_SPEF) SCAN_ENABLE_FINAL=$(SCAN_ENABLE_FINAL)
+
+.PHONY: scan-enable scan-enable-fail
+
+scan-enable:
+	mkdir -p $(FLOW_CHECKS)
+	status=0; for corner in slow fast; do \
+	  $(SCAN_ENABLE) RUN_LOG_NAME_STEM=scan_enable_$$corner SCAN_ENABLE_CORNER=$$corner \
+	    SCAN_ENABLE_SDC=$(PROJECT_ROOT)/constraints/handaxe_pce_scan_enable.sdc \
+	    SCAN_ENABLE_REPORT=$(FLOW_CHECKS)/scan_enable_$$corner.txt || status=1; \
+	done; cat $(FLOW_CHECKS)/scan_enable_slow.txt $(FLOW_CHECKS)/scan_enable_fast.txt; exit $$status
+
+# The check on a damaged tree, at SS: 2 pF more on the leaf net of one SE pin of each PLL clock must fail it.
+scan-enable-fail:
+	mkdir -p $(FLOW_DAMAGED)
+	cp $(PROJECT_ROOT)/constraints/handaxe_pce_scan_enable.sdc $(FLOW_DAMAGED)/scan_enable.sdc
+	for name in u_bank_queues.write_binary?0? u_bank_queues.read_binary?0?; do \
+	  echo "set_load 2000 [get_nets -of_objects [lindex [get_pins $$name*/SE] 0]]"; \
+	done >> $(FLOW_DAMAGED)/scan_enable.sdc
+	! $(SCAN_ENABLE) RUN_LOG_NAME_STEM=scan_enable_damaged SCAN_ENABLE_CORNER=slow \
+	  SCAN_ENABLE_SDC=$(FLOW_DAMAGED)/scan_enable.sdc SCAN_ENABLE_REPORT=$(FLOW_DAMAGED)/scan_enable_slow.txt
+	cat $(FLOW_DAMAGED)/scan_enable_slow.txt
+	grep -q "FAIL core_clk: scan_en reaches" $(FLOW_DAMAGED)/scan_enable_slow.txt
+	grep -q "FAIL mc_clk: scan_en reaches" $(FLOW_DAMAGED)/scan_enable_slow.txt
