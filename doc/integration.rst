@@ -142,6 +142,12 @@ capture         from the fall of scan_en to its next rise, at least 12.5 ns
 scan_clk        100 MHz at most; held low around each capture's pulse pair
 ==============  ========================================================================================
 
+Inside the block, the fall of scan_en must reach every SE pin of a PLL domain before that domain's launch pulse. The
+controller's first synchronizer flop takes the low on some PLL edge, and the gate passes the third edge after it, so
+the SE pins may see the fall up to three PLL periods later than that flop does (3.33 ns for core_clk, 3.75 ns for
+mc_clk), less the SE setup and the setup uncertainty and corrected by the clock latencies of both. ``make scan-enable``
+times this at SS and FF on the routed block. It lies within the block, so the top needs no constraint for it.
+
 The block has 24 scan chains of at most 820 flops (first sign-off run), each from scan_in[i] to scan_out[i].
 
 Port budgets

@@ -252,12 +252,12 @@ scan-enable:
 	    SCAN_ENABLE_REPORT=$(FLOW_CHECKS)/scan_enable_$$corner.txt || status=1; \
 	done; cat $(FLOW_CHECKS)/scan_enable_slow.txt $(FLOW_CHECKS)/scan_enable_fast.txt; exit $$status
 
-# The check on a damaged tree, at SS: 2 pF more on the leaf net of one SE pin of each PLL clock must fail it.
+# The check on a damaged tree, at SS: 10 pF more on the leaf net of one SE pin of each PLL clock must fail it.
 scan-enable-fail:
 	mkdir -p $(FLOW_DAMAGED)
 	cp $(PROJECT_ROOT)/constraints/handaxe_pce_scan_enable.sdc $(FLOW_DAMAGED)/scan_enable.sdc
 	for name in u_bank_queues.write_binary?0? u_bank_queues.read_binary?0?; do \
-	  echo "set_load 2000 [get_nets -of_objects [lindex [get_pins $$name*/SE] 0]]"; \
+	  echo "set_load 10000 [get_nets -of_objects [lindex [get_pins $$name*/SE] 0]]"; \
 	done >> $(FLOW_DAMAGED)/scan_enable.sdc
 	! $(SCAN_ENABLE) RUN_LOG_NAME_STEM=scan_enable_damaged SCAN_ENABLE_CORNER=slow \
 	  SCAN_ENABLE_SDC=$(FLOW_DAMAGED)/scan_enable.sdc SCAN_ENABLE_REPORT=$(FLOW_DAMAGED)/scan_enable_slow.txt

@@ -213,6 +213,25 @@ dict for {clock controller} $domains {
   if { $slack < 0 } {
     fail "$clock: scan_en reaches $pin [ps [expr { -$slack }]] ps after the bound"
   }
+
+  # Clock mux select
+  # The mux must have left scan_clk by the time the launch pulse reaches it, or the pulse is lost.
+  set mux [get_cells -quiet -filter "ref_name =~ AO22*" $controller.*]
+  if { [llength $mux] != 1 } {
+    fail "$clock: [llength $mux] clock muxes in $controller, not one"
+    continue
+  }
+  set select [get_pins -of_objects $mux -filter "lib_pin_name == A2"]
+  set gated [get_pins -of_objects $mux -filter "lib_pin_name == A1"]
+  set select_late [expr { max([get_property $select arrival_max_rise], [get_property $select arrival_max_fall]) }]
+  set difference [expr { $select_late - $offset - $data_early }]
+  set bound [expr { 3 * [get_property [get_clocks $clock] period] + [get_property $gated arrival_min_rise] \
+    - $offset - $data_early }]
+  lappend rows [format "%-6s %-9s %7d %11s %9s %9s  %s" $corner $clock 1 [ps $difference] [ps $bound] \
+    [ps [expr { $bound - $difference }]] [get_full_name $select]]
+  if { $difference > $bound } {
+    fail "$clock: scan_en reaches [get_full_name $select] [ps [expr { $difference - $bound }]] ps after the bound"
+  }
 }
 
 note "scan_en fall (ps): latest SE arrival minus the earliest arrival at the controller's first synchronizer flop"

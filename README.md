@@ -99,6 +99,7 @@ The own checks cover the targets that the command does not measure:
 | scripts/scan_shift.py | a pattern through every chain of the final netlist, with its length and inversion | `scan-shift` |
 | scripts/clock_trace.tcl | no core_clk or mc_clk flop or SRAM clocked except through its controller | `clock-trace` |
 | scripts/clock_skew.tcl | insertion at most 350 ps at SS, skew at most 80 ps with the SRAM pins, cfg_clk within 20 ps of core_clk | `clock-skew` |
+| scripts/scan_enable.tcl | the fall of scan_en at every SE pin of core_clk and mc_clk, and at each controller's clock mux, before that controller's launch pulse, at SS and FF | `scan-enable`, `scan-enable-fail` on a damaged tree |
 | scripts/check_final.py | SLVT at most 25% of cells, utilization, reserved M7 tracks empty, no signal above M7 | `final-checks` |
 | scripts/occ_pulse.py | exactly two at-speed pulses per capture from each controller, each phase at least 45%, with SDF at SS and FF | `occ-pulse` |
 | scripts/xcheck.py | no control output unknown after reset, four-state, on the RTL and on the netlists | `xcheck`, `xcheck-final` |
