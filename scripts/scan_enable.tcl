@@ -75,6 +75,47 @@ if { $spef ne "" } {
   set parasitics "placement estimate"
 }
 
+# Every net of the scan_en buffer tree must be annotated.
+if { $spef ne "" } {
+  sta::with_output_to_variable annotation { report_parasitic_annotation -report_unannotated }
+  if { ![regexp {Found \d+ unannotated drivers} $annotation] } {
+    fail "no parasitic annotation summary"
+  }
+  set bare [dict create]
+  foreach line [split $annotation "\n"] {
+    if { [regexp {^\s+(\S+)\s*$} $line -> name] } {
+      dict set bare $name 1
+    }
+  }
+  if { [dict exists $bare scan_en] } {
+    fail "scan_en's port net has no parasitics"
+  }
+  set block [ord::get_db_block]
+  set nets [list [[$block findBTerm scan_en] getNet]]
+  set tree_nets 0
+  while { [llength $nets] } {
+    set net [lindex $nets end]
+    set nets [lrange $nets 0 end-1]
+    incr tree_nets
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if { [$iterm isOutputSignal] } {
+        set driver [$inst getName]/[[$iterm getMTerm] getName]
+        if { [dict exists $bare $driver] } {
+          fail "scan_en tree net [$net getName] has no parasitics"
+        }
+      } elseif { [regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]] } {
+        foreach output [$inst getITerms] {
+          if { [$output isOutputSignal] && [$output getNet] ne "NULL" } {
+            lappend nets [$output getNet]
+          }
+        }
+      }
+    }
+  }
+  set parasitics "$parasitics, $tree_nets nets of the scan_en tree"
+}
+
 cd $::env(PROJECT_ROOT)
 read_sdc $::env(SCAN_ENABLE_SDC)
 set_propagated_clock [all_clocks]
