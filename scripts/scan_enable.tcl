@@ -187,6 +187,8 @@ proc clock_pins { pin clock } {
 # with the credit being the late minus early arrival where the two clock paths part. STA checks exactly this when
 # scan_en gets an input delay on the PLL clock that puts its early arrival at that D pin on the late edge there, and
 # the sinks get a three-cycle setup relation (four to a falling edge, where the launch is the pulse's fall).
+# A low that reaches the D pin within the flop's hold time after an edge may still be taken at that edge, about
+# 16 ps earlier than modelled here at SS. The setup uncertainty in the bound covers that.
 set header [format "%-6s %-9s %7s %11s %9s %9s  %s" corner clock pins difference bound margin "worst pin"]
 set rows {}
 dict for {clock controller} $domains {
