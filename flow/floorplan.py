@@ -186,8 +186,8 @@ def main():
     # e4f3dd5 their port and hold buffers (199 cells) filled that corner, and global routing left 18 overflows there.
     # A soft blockage still left 131 of them, which detailed placement and the tree's hold repair put back. The hard
     # one starts clear of the rows' end caps.
-    blockages.append({"box": [round(x0 + 0.5, 3), round(desc_bottom - 10.0, 3), round(x0 + 20.5, 3), round(desc_bottom, 3)],
-                      "max_density": 0, "soft": False})
+    corner = [x0 + 0.5, desc_bottom - 10.0, x0 + 20.5, desc_bottom]
+    blockages.append({"box": [round(value, 3) for value in corner], "max_density": 0, "soft": False})
 
     # Pins: edge, layer and span along the edge (um, absolute)
     pins = []
