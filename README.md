@@ -8,9 +8,10 @@ through the block and is checked against the regions in flight in one 900 MHz co
 level, `handaxe_pce`, in ASAP7 with nine SRAM macros, three functional clocks plus scan and three timing modes (func,
 shift, capture).
 
-It is signed off as release 1.1. The clean `make signoff` of commit 7e0232e gives SIGNOFF PASS with every own
-check passing, and `signoff run --release` on that layout gives SIGNOFF PASS (runs/signoff_7e0232e.rst). The figures
-below come from that run.
+Release 1.1 is signed off. The clean `make signoff` of commit 7e0232e gives SIGNOFF PASS with every own check
+passing, and `signoff run --release` on that layout gives SIGNOFF PASS (runs/signoff_7e0232e.rst). The figures below
+come from that run. Since commit e4f3dd5 the RTL mends three faults of release 1.1 (section RTL freeze), and that RTL
+has no signed-off layout yet: its flow stops at global routing with a few overflows left (runs/layout_e4f3dd5.rst).
 
 ![routed layout](runs/routed.png)
 
@@ -30,6 +31,7 @@ Targets against measured results
 | clock skew with SRAM pins | at most 80 ps | core_clk 73.5, mc_clk 51.7 ps (SS) | runs/signoff_7e0232e.rst |
 | cfg_clk against core_clk at the registers between them | within 20 ps | up to 15.6 ps, mean 4.7 ps (SS) | runs/signoff_7e0232e.rst |
 | OCC pulses, routed, SDF at SS and FF | two a capture, phases at least 45% | 10 of 10 captures, narrowest phases 522 ps (core_clk) and 594 ps (mc_clk) | runs/signoff_7e0232e.rst |
+| scan_en fall at every SE pin before its controller's launch pulse, at SS and FF | met | not yet measured on a routed layout; 2,599.5 ps (core_clk) and 2,959.8 ps (mc_clk) to spare at SS on the clock-tree database of ac46242, with placement parasitics | runs/layout_e4f3dd5.rst |
 | SLVT share | at most 25% of cells | 12.1% | runs/signoff_7e0232e.rst |
 | scan shift through every chain | pattern out with length and inversion | 24 of 24 chains, longest 820 flops | runs/signoff_7e0232e.rst |
 | power on the workload | none given | 79.0 mW | runs/signoff_7e0232e.rst |
@@ -150,7 +152,7 @@ and cfg resets loaded the reset values of TIMING0 and TIMING1 into the issue uni
 was still offered started the region. The reset_cfg and registers runs of the bench test each of the three, fail on
 the RTL of release 1.1 and pass on e4f3dd5.
 
-signoff/pending is empty: no item is open.
+signoff/pending is empty: no item is open. The RTL of e4f3dd5 has had `signoff run` only for its function checks (bench, mutants, coverage).
 
 Release 1.1
 -----------
