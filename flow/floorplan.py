@@ -22,6 +22,8 @@ MACRO_Y_GRID = 2.16
 
 # Keep-outs
 MACRO_HALO = 2.0
+# As TAP_DISTANCE in flow/config.mk
+TAP_DISTANCE = 25.0
 HOLD_BUFFERS_PER_INPUT = 5
 BUFFER_AREA = 0.0729
 CHANNEL_DENSITY = 0.5
@@ -182,12 +184,15 @@ def main():
         blockages.append({"box": [round(bank_x - 4.0, 3), round(low, 3), round(x1, 3), round(high, 3)],
                           "max_density": 0, "soft": True})
 
-    # The wires of every desc pin beside the descriptor queue come down past its south-west corner. In the run of
-    # e4f3dd5 their port and hold buffers (199 cells) filled that corner, and global routing left 18 overflows there.
-    # A soft blockage still left 131 of them, which detailed placement and the tree's hold repair put back. The hard
-    # one starts clear of the rows' end caps.
-    corner = [x0 + 0.5, desc_bottom - 10.0, x0 + 20.5, desc_bottom]
-    blockages.append({"box": [round(value, 3) for value in corner], "max_density": 0, "soft": False})
+    # The wires of the desc pins beside the descriptor queue come down the west edge to the pins' port buffers and
+    # registers below the lower macro. With cells up to its south edge, the edge gcells there kept 1 to 18 global
+    # routing overflows (runs/layout_e4f3dd5.rst). Keeping cells 10 um clear of the whole south edge sends them east
+    # of the macro, and the wires run east on M6 first. The blockage leaves the tap column TAP_DISTANCE in from the
+    # core's edge, since taps inside a blockage fail detailed placement's check.
+    tap_x = x0 + TAP_DISTANCE
+    for low, high in [(x0 + 0.5, tap_x - 0.5), (tap_x + 0.5, x0 + desc["width"] + 2.0)]:
+        corner = [low, desc_bottom - 10.0, high, desc_bottom]
+        blockages.append({"box": [round(value, 3) for value in corner], "max_density": 0, "soft": False})
 
     # Pins: edge, layer and span along the edge (um, absolute)
     pins = []
