@@ -24,6 +24,7 @@ signoff_7e0232e        7e0232e    routed, ECO  +60.6 ps         0       +2.7    
 layout_e4f3dd5         e4f3dd5    global route .                .       .        18        .    38,833 (die)
 layout_e4f3dd5         a674994    global route .                .       .        4         .    38,833 (die)
 layout_e4f3dd5         ac46242    global route .                .       .        4         .    38,833 (die)
+layout_e4f3dd5         bffb69b    global route .                .       .        0         .    38,833 (die)
 =====================  =========  ===========  ===============  ======  =======  ========  ===  ============
 
 Slack at placement is with placement parasitics and ideal clocks, setup at SS (0.63 V, 100 C) in func mode with scan
@@ -31,7 +32,7 @@ flops, 5% derates and 3% setup uncertainty, hold at FF. Area is synthesized cell
 design area (cells, taps and macros) for the two placement runs. The tree trials' commit is that of the database they started from.
 
 signoff_7e0232e is release 1.1, the clean run that signed off (SIGNOFF PASS, also under --release). The
-layout_e4f3dd5 rows are flows of the RTL of e4f3dd5 that stopped in global routing with overflows left. The two rows of signoff_919b7af are one clean run of f85ce57 and its ECO run again at 919b7af on the same routed
+layout_e4f3dd5 rows are flows of the RTL of e4f3dd5 up to global routing; the last one routes without overflow. The two rows of signoff_919b7af are one clean run of f85ce57 and its ECO run again at 919b7af on the same routed
 database; both miss hold at FF (runs/signoff_919b7af.rst). The rebuild row is the ECO repair session's plan before its route, hold at FF, and its DRC column counts the markers
 that the flow's detailed route left (3 after the ECO route); that run was stopped (runs/rebuild_9716d13.rst). The
 two rows of signoff_8d0794e are one clean run of e2e5680 and its ECO run again at 8d0794e on the same routed

@@ -2,9 +2,10 @@ Layout of the RTL of e4f3dd5
 ============================
 
 The RTL change of e4f3dd5 adds 504 cells to synthesis (74,971 against 74,467) and gives a new placement from the
-same floorplan. Every run below stopped in global routing, with a few overflows left where the desc pins' wires come
-down the west edge past the descriptor queue's south-west corner. No run reached detailed routing, so the RTL of
-e4f3dd5 has no routed layout and no sign-off run.
+same floorplan. Every run below up to ac46242 stopped in global routing, with a few overflows left where the desc
+pins' wires come down the west edge past the descriptor queue's south-west corner. The floorplan of bffb69b, which
+keeps cells off the lower macro's whole south edge, routes globally with no overflow. No run has finished detailed
+routing, so the RTL of e4f3dd5 has no routed layout and no sign-off run yet.
 
 Global route
 ------------
@@ -26,7 +27,15 @@ a674994    soft blockage, 14 x 8 um, below the corner       1,570         4 (M5 
                                                                           corner's 1 to 3 overflows
                                                                           coming and going
 ac46242    hard blockage, 20 x 10 um, 50 iterations         1,574         4 (M3 1, M7 3)
+bffb69b    hard blockage along the macro's whole south      1,272         0, after 4 rip-up iterations
+           edge, split at the tap column
 =========  ===============================================  ============  ===========================
+
+The last row ran as a trial clone of 01b2bcf with the floorplan script of bffb69b, which writes the same
+floorplan.json, using ``make route NUM_CORES=10 FLOW_CPUS=0-9``. A first trial with one box across the whole edge
+failed detailed placement's check (DPL-0004, 16 taps inside the blockage). After global routing the repair met setup
+(one endpoint at -8.0 ps mended) and added 132 hold buffers. Its detailed route was still running when this record
+was written.
 
 The congestion reports name desc_data nets at every overflow on M3 and M5, in gcells between x 0.6 and 4.0 um and
 y 123.1 and 125.4 um, just below the lowest desc pin (124.16 um) and on the macro's south edge (123.12 um):
@@ -45,18 +54,19 @@ Each report also lists ten gcells in the column at x 87.78 um, y 38.8 to 46.7 um
 a capacity of 10 or 11. That column lies under the M7 supply bundle of the feed points at x 87.5 to 89.0 um. The
 totals do not count them, and they did not change with any of the runs above.
 
-Cause and next step
--------------------
+Cause and fix
+-------------
 
 The desc pins sit on the west edge beside the two descriptor macros, from 124.16 to 189.8 um. Their port buffers
 and input registers are placed below the lower macro, so the lowest pins' wires come straight down the edge, where
 the macro's corner and the edge leave two to nine vertical tracks a gcell. Keeping cells out of the 20 um corner
 (ac46242) moved 130 buffers but not the wires, because their sinks stayed below the macro at x under 40 um. The
-blockages cut the overflow from 18 to 4; the layer adjustment and the extra iterations cut it no further.
+corner blockages cut the overflow from 18 to 4; the layer adjustment and the extra iterations cut it no further.
+With the whole south edge blocked (bffb69b) the sinks go east of the macro, and the wires run east on M6 before they
+turn down. Moving the desc pins was not among the options, since the top's pin order is handed over.
 
-A blockage along the whole south edge of the lower macro, so that the sinks go east of it and the wires can run east
-on M6 before they turn down, was started as a trial beside this record and had not reached global routing when the
-record was written. Moving the desc pins is not among the options, since the top's pin order is handed over.
+The M5 and M7 adjustment of 60806d4 and the 50 rip-up iterations of e991fe2 stay in the flow; the run of bffb69b
+needed only 4 iterations.
 
 scan_en check
 -------------

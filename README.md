@@ -11,7 +11,8 @@ shift, capture).
 Release 1.1 is signed off. The clean `make signoff` of commit 7e0232e gives SIGNOFF PASS with every own check
 passing, and `signoff run --release` on that layout gives SIGNOFF PASS (runs/signoff_7e0232e.rst). The figures below
 come from that run. Since commit e4f3dd5 the RTL mends three faults of release 1.1 (section RTL freeze), and that RTL
-has no signed-off layout yet: its flow stops at global routing with a few overflows left (runs/layout_e4f3dd5.rst).
+has no signed-off layout yet. Its first flows stopped at global routing with a few overflows left, and the
+floorplan of bffb69b routes globally without one (runs/layout_e4f3dd5.rst).
 
 ![routed layout](runs/routed.png)
 
