@@ -5,8 +5,8 @@ set_global_routing_layer_adjustment M2 0.5
 set_global_routing_layer_adjustment M3 0.5
 set_global_routing_layer_adjustment M4 0.15
 set_global_routing_layer_adjustment M6 0.15
-# M5 and M7 keep one track more for the spots where global routing left its last overflows: the macro edge below the
-# desc pins, and the clock-root column under the M7 supply bundle at x 88 um (5 and 4 overflows in the runs of
-# e4f3dd5 and a674994, both below 25% use of either layer overall)
+# M5 and M7 keep one track more for the west edge below the desc pins, where global routing left its last overflows
+# on those layers (M5 13 and M7 1 in the run of e4f3dd5, M5 1 and M7 3 in that of a674994), while neither layer
+# carries 25% of its tracks overall
 set_global_routing_layer_adjustment M5 0.10
 set_global_routing_layer_adjustment M7 0.10
