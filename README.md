@@ -81,7 +81,8 @@ database, and the same own checks on deliberately damaged copies, each of which 
 checkout of commit 7bc8a91 took 1,379 s, of commit e9ea3bb, on three cores beside a flow run on the other twelve,
 1,755 s, of commit aade60f 1,167 s, of commit ee7fdfd, on four cores beside a flow run, 1,753 s, and of commit
 9a6c67d, on three cores beside a flow run, 1,934 s, of commit 47a19f0, alone, 1,297 s, of commit 1bb5395, alone,
-1,278 s, and of commit d99a461, beside a flow run on ten cores, 1,531 s (6 of 6 passed each time).
+1,278 s, and of commits d99a461 and 837a755, beside a flow run on ten cores, 1,531 s and 1,815 s (6 of 6 passed
+each time).
 
 Other targets: `make model` (both Murphi models, about 70 s; `make -C model unfixed` shows the counterexamples on the
 old rules), `make cases` (regenerates tests/cases from the reference model), `make bench`, `make mutants`, `make
