@@ -34,8 +34,9 @@ bffb69b    hard blockage along the macro's whole south      1,272         0, aft
 The last row ran as a trial clone of 01b2bcf with the floorplan script of bffb69b, which writes the same
 floorplan.json, using ``make route NUM_CORES=10 FLOW_CPUS=0-9``. A first trial with one box across the whole edge
 failed detailed placement's check (DPL-0004, 16 taps inside the blockage). After global routing the repair met setup
-(one endpoint at -8.0 ps mended) and added 132 hold buffers. Its detailed route was still running when this record
-was written.
+(one endpoint at -8.0 ps mended) and added 132 hold buffers. Its detailed route read 30,441 violations after pass 0
+and 4,431 after pass 1 (release 1.1's main route: 30,599 after pass 0, 0 after 7 passes), and was stopped in pass 2
+with the session.
 
 The congestion reports name desc_data nets at every overflow on M3 and M5, in gcells between x 0.6 and 4.0 um and
 y 123.1 and 125.4 um, just below the lowest desc pin (124.16 um) and on the macro's south edge (123.12 um):

@@ -12,7 +12,8 @@ Release 1.1 is signed off. The clean `make signoff` of commit 7e0232e gives SIGN
 passing, and `signoff run --release` on that layout gives SIGNOFF PASS (runs/signoff_7e0232e.rst). The figures below
 come from that run. Since commit e4f3dd5 the RTL mends three faults of release 1.1 (section RTL freeze), and that RTL
 has no signed-off layout yet. Its first flows stopped at global routing with a few overflows left, and the
-floorplan of bffb69b routes globally without one (runs/layout_e4f3dd5.rst).
+floorplan of bffb69b routes globally without one; its detailed route was stopped in pass 2, with 4,431
+violations after pass 1 (runs/layout_e4f3dd5.rst).
 
 ![routed layout](runs/routed.png)
 
