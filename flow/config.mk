@@ -112,6 +112,8 @@ export ECO_SDC = $(PROJECT_ROOT)/constraints/handaxe_pce_func.sdc
 # A margin of 15 ps everywhere would take 3,901 endpoints at FF, against 141 below 5 ps.
 export ECO_HOLD_MARGIN = 5
 export ECO_PORT_HOLD_MARGIN = 15
+# Buffers that the slew repair adds have no wires yet.
+export ECO_SLEW_MARGIN = 10
 export ECO_ROUTE_MEMORY_GB = 28
 export ECO_SKEW_GUARD = 12
 export ECO_MATCH_LIMIT = 17

@@ -35,11 +35,21 @@ global_route -start_incremental
 # Hold buffers
 # Every placed cell is held, so that the resizer's own legalization moves only the buffers that it adds.
 set_dont_use $::env(DONT_USE_CELLS)
-unset_dont_use [get_lib_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}]
 set masters {}
-set held {}
 foreach inst [$block getInsts] {
   dict set masters [$inst getName] [[$inst getMaster] getName]
+}
+
+# Slew on the routed wires
+# Placement keeps a 20% slew margin on estimated wires, but a wide net's routed wires can still exceed the limit
+# (115 mux inputs on one buffer at 0.342 ns against 0.32 ns at SS in the run of acd5a5a).
+utl::info FLW 64 "[sta::max_slew_violation_count] pins over their slew limit"
+repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -verbose
+utl::info FLW 64 "[sta::max_slew_violation_count] pins over their slew limit"
+
+unset_dont_use [get_lib_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}]
+set held {}
+foreach inst [$block getInsts] {
   if { [$inst getPlacementStatus] eq "PLACED" } {
     $inst setPlacementStatus LOCKED
     lappend held $inst
