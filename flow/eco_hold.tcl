@@ -32,8 +32,7 @@ source $::env(FASTROUTE_TCL)
 source $::env(PROJECT_ROOT)/flow/global_route_layers.tcl
 global_route -start_incremental
 
-# Hold buffers
-# Every placed cell is held, so that the resizer's own legalization moves only the buffers that it adds.
+# Cells before the repairs
 set_dont_use $::env(DONT_USE_CELLS)
 set masters {}
 foreach inst [$block getInsts] {
@@ -47,10 +46,13 @@ utl::info FLW 64 "[sta::max_slew_violation_count] pins over their slew limit"
 repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -verbose
 utl::info FLW 64 "[sta::max_slew_violation_count] pins over their slew limit"
 
+# Hold buffers
+# Every placed cell is held, so that the resizer's own legalization moves only the buffers that it adds. The slew
+# repair's buffers stay free for the legalization below, since it leaves them off the sites.
 unset_dont_use [get_lib_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}]
 set held {}
 foreach inst [$block getInsts] {
-  if { [$inst getPlacementStatus] eq "PLACED" } {
+  if { [dict exists $masters [$inst getName]] && [$inst getPlacementStatus] eq "PLACED" } {
     $inst setPlacementStatus LOCKED
     lappend held $inst
   }
