@@ -4,8 +4,8 @@ Handaxe-PCE integration
 Handaxe-PCE is one flat hard block of 176.256 x 220.32 um with routing on M1 to M7. Its ports, clocks and budgets
 are given in the Handaxe-PCE interface, section Ports, and its clocks and modes in the Handaxe-PCE specification,
 section Clocks and modes. This note covers what the top must provide around it. Every figure below comes from the
-clean sign-off run of commit 7e0232e (release 1.1, the last run), on its database after the hold ECO, unless
-another run is named; the record "Clean sign-off run of 7e0232e" tells how that run went.
+sign-off of the layout of commit 8cdf6bc (the last run), on its database after the hold ECO, unless another run is
+named; the record "Sign-off of the layout of 8cdf6bc" tells how that layout was made.
 
 Pins
 ----
@@ -64,9 +64,9 @@ Power
 =====================================  ===========================================================
 figure                                 value
 =====================================  ===========================================================
-power on the workload (TT)             79.0 mW, of it 54.1 mW in the SRAMs and 15.4 mW in the clock network
-static IR drop in the block, VDD       1.66% (11.6 mV), at the completion SRAM
-static IR drop in the block, VSS       1.59% (11.1 mV), at the completion SRAM
+power on the workload (TT)             79.8 mW, of it 54.1 mW in the SRAMs and 16.1 mW in the clock network
+static IR drop in the block, VDD       1.63% (11.4 mV), at the completion SRAM
+static IR drop in the block, VSS       1.57% (11.0 mV), at the completion SRAM
 =====================================  ===========================================================
 
 The block's share of the drop is the 3% per rail that it is signed off against, measured from the M8 feed points.
@@ -86,29 +86,29 @@ measured without a driver at the pin.
 ========  ======  ==============  ==============  ==========
 clock     corner  registers (ps)  SRAM pins (ps)  limit (ps)
 ========  ======  ==============  ==============  ==========
-core_clk  SS      235.6 to 317.2  225.6 to 316.2  350
-core_clk  FF      161.1 to 221.5  155.1 to 231.3
-mc_clk    SS      223.9 to 282.5  212.7 to 269.9  350
-mc_clk    FF      155.7 to 196.0  147.9 to 190.7
-cfg_clk   SS      252.8 to 304.3  none            350
-cfg_clk   FF      175.4 to 212.6  none
+core_clk  SS      238.8 to 324.2  237.9 to 312.2  350
+core_clk  FF      163.4 to 229.3  162.8 to 227.2
+mc_clk    SS      216.8 to 281.5  206.0 to 248.1  350
+mc_clk    FF      150.1 to 194.9  144.6 to 177.0
+cfg_clk   SS      254.9 to 309.4  none            350
+cfg_clk   FF      176.3 to 215.4  none
 ========  ======  ==============  ==============  ==========
 
 The registers' figures are the rising edge's min_clock_tree_path and max_clock_tree_path of the last run's models.
 With the port buffer's driver and the 5% variation of sign-off, the same tree reaches its latest register in
-341.7 ps (core_clk), 305.3 ps (mc_clk) and 328.3 ps (cfg_clk) at SS, within the insertion limit of 350 ps. The
+349.2 ps (core_clk), 304.3 ps (mc_clk) and 333.7 ps (cfg_clk) at SS, within the insertion limit of 350 ps. The
 top must allow for the latencies of the views that it is given rather than the limit.
 
 cfg_clk must be core_clk divided by two, its rising edges aligned with every other rising edge of core_clk at the
 block's pins, because the paths between the two are timed as one clock family. The block's timing takes both pins'
 edges at the same instant, so any skew that the top leaves between them comes off the slack of those paths. In the
-last run the two latencies differed by up to 15.6 ps (mean 4.7 ps) at SS at the registers between the domains,
+last run the two latencies differed by up to 16.3 ps (mean 5.4 ps) at SS at the registers between the domains,
 within the specification's 20 ps (17.4 ps in release 1.0).
 
 The PLL clocks must have a duty cycle near 50%. The controller pulse check (scripts/occ_pulse.py) drives core_clk
-and mc_clk at exactly 50%, and the narrowest phase it then saw at SS was 522 ps of core_clk and 594 ps of mc_clk,
+and mc_clk at exactly 50%, and the narrowest phase it then saw at SS was 521 ps of core_clk and 593 ps of mc_clk,
 against the 500 ps and 562.5 ps (45%) that a capture pulse needs. Each phase at the pins may therefore shrink by at
-most 22 ps (core_clk, 48.0% to 52.0% duty) and 31 ps (mc_clk, 47.5% to 52.5%), the top's own distortion included.
+most 21 ps (core_clk, 48.1% to 51.9% duty) and 30 ps (mc_clk, 47.6% to 52.4%), the top's own distortion included.
 
 Resets
 ------
@@ -149,7 +149,8 @@ Inside the block, the fall of scan_en must reach every SE pin of a PLL domain be
 controller's first synchronizer flop takes the low on some PLL edge, and the gate passes the third edge after it, so
 the SE pins may see the fall up to three PLL periods later than that flop does (3.33 ns for core_clk, 3.75 ns for
 mc_clk), less the SE setup and the setup uncertainty and corrected by the clock latencies of both. ``make scan-enable``
-times this at SS and FF on the routed block. It lies within the block, so the top needs no constraint for it.
+times this at SS and FF on the routed block; in the last run the latest SE pin had 2,421.6 ps (core_clk) and 2,870.3 ps
+(mc_clk) to spare at SS. It lies within the block, so the top needs no constraint for it.
 
 The block has 24 scan chains of at most 820 flops (first sign-off run), each from scan_in[i] to scan_out[i].
 
@@ -163,10 +164,10 @@ numbers, and they stand alone without the sign-off tool.
 ===========================  ========  ========  ==================  ==================
 interface                    clock     budget    arrival at SS (ps)  arrival at FF (ps)
 ===========================  ========  ========  ==================  ==================
-west, CXL controller         core_clk  400 ps    307.6 / 264.8       209.5 / 181.5
-east, hostrd                 core_clk  450 ps    307.6 / 264.8       209.5 / 181.5
-east, pim                    mc_clk    500 ps    282.8 / 242.4       195.6 / 166.5
-south, AXI4-Lite             cfg_clk   1,220 ps  299.9 / 259.3       205.6 / 179.3
+west, CXL controller         core_clk  400 ps    315.8 / 268.4       216.4 / 185.2
+east, hostrd                 core_clk  450 ps    315.8 / 268.4       216.4 / 185.2
+east, pim                    mc_clk    500 ps    280.0 / 238.7       192.4 / 164.9
+south, AXI4-Lite             cfg_clk   1,220 ps  299.6 / 259.4       205.1 / 178.9
 south, scan_in and scan_out  scan_clk  2,500 ps  none                none
 ===========================  ========  ========  ==================  ==================
 
@@ -245,8 +246,8 @@ follows (model minus flat, ps, over the 29 ports):
 =======  ================  ================  ================  ================
 corner   inputs, setup     inputs, hold      outputs, setup    outputs, hold
 =======  ================  ================  ================  ================
-SS       +14.1 to +39.2    +17.1 to +23.4    -9.1 to -4.7      +20.7 to +38.9
-FF       +9.7 to +23.1     +11.0 to +14.9    -4.0 to -1.5      +11.4 to +19.9
+SS       +13.4 to +36.8    +16.1 to +24.5    -9.1 to -5.7      +21.5 to +39.6
+FF       +9.3 to +22.9     +10.3 to +15.0    -4.0 to -1.1      +11.4 to +22.2
 =======  ================  ================  ================  ================
 
 The model is optimistic on every arc but output setup, by about 5% of the clock latency and path inside the block,
@@ -254,12 +255,12 @@ which is the on-chip variation that it lacks. On output hold its single late clo
 top must therefore keep 45 ps of setup slack and 40 ps of hold slack at the block's ports at SS, and 25 ps and 20 ps
 at FF, or time those paths flat with the netlist and SPEF. The largest setup error is on cpl_ready, the input with
 the least setup slack. With desc_valid's setup arc made 50 ps longer, the check failed on that port (model minus
-flat -35.9 ps at SS).
+flat -36.6 ps at SS).
 
 OpenSTA, reading the block's SPEF under the block's instance path, drops every capacitance on a port node of the
 block's nets (596 warnings STA-1655, "not connected to net"). The model's output pin carries its net's whole
 capacitance, so before the check made up for the loss, desc_ready's model read 23.1 ps below the flat timing and
-birsp_ready's 16.1 ps (release 1.0). The flat run now adds what each output net loses as load on its top port: 2.6 fF
-on desc_ready in the last run and under 1 fF elsewhere (6.1 fF on desc_ready and 4.4 fF on birsp_ready in release
-1.0). Inputs and the block's internal nets that couple to a
+birsp_ready's 16.1 ps (release 1.0). The flat run now adds what each output net loses as load on its top port: under
+1 fF on every output in the last run, 0.58 fF on pim_cmd[0] the most (6.1 fF on desc_ready and 4.4 fF on birsp_ready in
+release 1.0). Inputs and the block's internal nets that couple to a
 port node get no such correction.

@@ -501,3 +501,22 @@ check (runs/signoff_919b7af.rst, "The trim of aebe06f"); the other checks were n
 
 In the clean run of 7e0232e (runs/signoff_7e0232e.rst), whose stages up to the trim repeated every count of the runs
 above, the trim made the same swap with the same figures, and the full sign-off passed with hold +2.7 ps at FF.
+
+Slew on the routed wires
+------------------------
+
+The sign-off run of the clean flow of acd5a5a failed the electrical check: 75 pins over the Liberty slew limit of
+0.32 ns at SS, 72 at TT and 96 at FF, in every mode. Each pin read back was on one net, a BUFx10 from the placement
+repair driving 115 AO32 inputs of xlat's install write over 9 x 28 um, at up to 0.342 ns at SS and 0.359 ns at FF.
+Placement repairs slew with a 20% margin on estimated wires, and the routed net came out above it. The earlier layouts
+had no such pin.
+
+Since c08ee35 the ECO runs ``repair_design`` with a 10% margin (``ECO_SLEW_MARGIN``) on the extracted parasitics,
+before the clock pads. On the routed database of acd5a5a the ECO's timer counted 39 pins over the limit (sign-off
+counted 75 at SS; the difference was not traced), and the repair put 3 buffers into 3 nets, after which it counted
+none. In c08ee35 the new buffers were locked with the placed cells and left off the sites, and ``check_placement``
+stopped the ECO (DPL-0033); since 8cdf6bc they stay free for the legalization of the hold buffers.
+
+With the repair, the ECO's own setup figure at the clock gate ``_128885_`` rose from 19.9 to 61.2 ps, but that
+figure counts the new buffers' nets without wires: after the ECO route the trim read 26.2 ps, and sign-off the
+figures in runs/signoff_8cdf6bc.rst.

@@ -71,13 +71,13 @@ Not run: placement, routing and the sign-off DRC and LVS with the new grid. Sign
 the new M7 wires in the trial databases. The figures above are trial figures. The sign-off figure will come from the
 next full run.
 
-runs/ir_map.png no longer shows that run. It is redrawn from the voltage files of the clean run of 7e0232e (release
-1.1; 1.66% on VDD, 1.59% on VSS, as in the runs of 8d0794e and 919b7af; 1.63% and 1.57% in the run of e9ea3bb), with
-the feed points, by
+runs/ir_map.png no longer shows that run. It is redrawn from the voltage files of the sign-off of the layout of
+8cdf6bc (1.63% on VDD, 1.57% on VSS; 1.66% and 1.59% in release 1.1, the clean run of 7e0232e; 1.63% and 1.57% in
+the run of e9ea3bb), with the feed points, by
 
 ::
 
-    python3 scripts/ir_picture.py --ir build/signoff/handaxe_pce/ir --floorplan build/flow/floorplan/floorplan.json \
+    python3 scripts/ir_picture.py --ir build/signoff-record/ir --floorplan build/flow/floorplan/floorplan.json \
       --config signoff/handaxe_pce.toml --lef $FLOW_HOME/platforms/asap7/lef/{fakeram7_256x34,fakeram7_64x256,\
       fakeram_256x128,fakeregfile_128x64}.lef \
-      --title "Static IR drop, clean make signoff of 7e0232e, release 1.1" --out runs/ir_map.png
+      --title "Static IR drop, sign-off of the layout of 8cdf6bc" --out runs/ir_map.png

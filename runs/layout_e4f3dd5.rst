@@ -98,3 +98,6 @@ Not checked
 No detailed route, ECO, sign-off run, IR, power or hand-off views exist for the RTL of e4f3dd5. The scan-enable
 figures above rest on placement parasitics. The 212 SE pins of cfg_clk flops are counted by the check but have no
 bound, since they capture on scan_clk after both pulse pairs, which the tester times.
+
+The floorplan of bffb69b was routed and signed off later; runs/signoff_8cdf6bc.rst gives that layout's figures,
+the scan_en check on the routed database among them.

@@ -8,12 +8,12 @@ through the block and is checked against the regions in flight in one 900 MHz co
 level, `handaxe_pce`, in ASAP7 with nine SRAM macros, three functional clocks plus scan and three timing modes (func,
 shift, capture).
 
-Release 1.1 is signed off. The clean `make signoff` of commit 7e0232e gives SIGNOFF PASS with every own check
-passing, and `signoff run --release` on that layout gives SIGNOFF PASS (runs/signoff_7e0232e.rst). The figures below
-come from that run. Since commit e4f3dd5 the RTL mends three faults of release 1.1 (section RTL freeze), and that RTL
-has no signed-off layout yet. Its first flows stopped at global routing with a few overflows left, and the
-floorplan of bffb69b routes globally without one; its detailed route was stopped in pass 2, with 4,431
-violations after pass 1 (runs/layout_e4f3dd5.rst).
+The RTL of e4f3dd5, which mends three faults of release 1.1 (section RTL freeze), is signed off on the layout of
+commit 8cdf6bc: `signoff run --release` with the locked limits beside it gives SIGNOFF PASS, and every own check
+passes (runs/signoff_8cdf6bc.rst). That layout is the clean `make signoff` of commit acd5a5a up to the detailed route
+and the ECO of 8cdf6bc on its routed database; 8cdf6bc adds a slew repair to the ECO and a crossing entry, and changes
+nothing that the earlier stages read but one ECO setting. A clean `make signoff` of 8cdf6bc from an empty build/ has
+not been run. The figures below come from that layout.
 
 ![routed layout](runs/routed.png)
 
@@ -22,31 +22,33 @@ Targets against measured results
 
 | target | specification | measured | run |
 |---|---|---|---|
-| read checks per 1000 core_clk cycles | 1000 | 1000 | bench `test=workload`, sign-off run of 7e0232e |
-| commands per 1000 mc_clk cycles | 1000 | 1000 | bench `test=workload`, sign-off run of 7e0232e |
-| setup, routed, every mode at SS, TT, FF | met | +60.6 ps worst (SS) | runs/signoff_7e0232e.rst |
-| hold, routed, every mode at SS, TT, FF | met | +2.7 ps worst (FF) | runs/signoff_7e0232e.rst |
-| slew, capacitance, fanout | Liberty's and the SDC's | no pin over its limit | runs/signoff_7e0232e.rst |
-| static IR drop | 3% per rail | 1.66% VDD, 1.59% VSS (from the check's voltage files) | runs/signoff_7e0232e.rst, runs/ir_grid.rst |
-| DRC, LVS, routing | clean | pass | runs/signoff_7e0232e.rst |
-| clock insertion at SS | at most 350 ps | core_clk 341.7, mc_clk 305.3, cfg_clk 328.3 ps | runs/signoff_7e0232e.rst |
-| clock skew with SRAM pins | at most 80 ps | core_clk 73.5, mc_clk 51.7 ps (SS) | runs/signoff_7e0232e.rst |
-| cfg_clk against core_clk at the registers between them | within 20 ps | up to 15.6 ps, mean 4.7 ps (SS) | runs/signoff_7e0232e.rst |
-| OCC pulses, routed, SDF at SS and FF | two a capture, phases at least 45% | 10 of 10 captures, narrowest phases 522 ps (core_clk) and 594 ps (mc_clk) | runs/signoff_7e0232e.rst |
-| scan_en fall at every SE pin before its controller's launch pulse, at SS and FF | met | not yet measured on a routed layout; 2,599.5 ps (core_clk) and 2,959.8 ps (mc_clk) to spare at SS on the clock-tree database of ac46242, with placement parasitics | runs/layout_e4f3dd5.rst |
-| SLVT share | at most 25% of cells | 12.1% | runs/signoff_7e0232e.rst |
-| scan shift through every chain | pattern out with length and inversion | 24 of 24 chains, longest 820 flops | runs/signoff_7e0232e.rst |
-| power on the workload | none given | 79.0 mW | runs/signoff_7e0232e.rst |
-| placed instances | about 50,000 (estimate); corrected plan 78,000 before the tree | 78,864 routed logic cells (taps, fill and decaps left out) | runs/signoff_7e0232e.rst |
-| hold buffers | 3,000 (corrected plan) | 1,524 (1,486 after the tree, 38 at global route), and 85 cells added or resized in the ECO with 32 clock pads | runs/signoff_7e0232e.rst |
-| starting utilization | 52% | 52.2% of the frozen core (die 176.256 x 220.32 um), 54.7% routed | runs/signoff_7e0232e.rst |
-| outline | 1.25 times as tall as wide, die at most 39,000 um2 | 1.25, 38,833 um2 | runs/signoff_7e0232e.rst |
-| mutants caught | 85% of 30, 70% of 20 in control | 97% (29 of 30), 100% (20 of 20); survivor 21 has no legal test at the ports | runs/signoff_7e0232e.rst |
-| RTL coverage | 90% lines and branches | 99.8% of lines and branches; the one uncovered branch is xlat's unreachable state default | runs/signoff_7e0232e.rst |
-| CI | about 20 minutes | 1,278 s (21 min) for commit 1bb5395, alone; 1,934 s for 9a6c67d on 3 cores beside a flow run | .ci/run on a clean checkout |
+| read checks per 1000 core_clk cycles | 1000 | 1000 | bench `test=workload`, sign-off run of 8cdf6bc |
+| commands per 1000 mc_clk cycles | 1000 | 1000 | bench `test=workload`, sign-off run of 8cdf6bc |
+| setup, routed, every mode at SS, TT, FF | met | +26.2 ps worst (SS) | runs/signoff_8cdf6bc.rst |
+| hold, routed, every mode at SS, TT, FF | met | +1.4 ps worst (FF) | runs/signoff_8cdf6bc.rst |
+| slew, capacitance, fanout | Liberty's and the SDC's | no pin over its limit | runs/signoff_8cdf6bc.rst |
+| static IR drop | 3% per rail | 1.63% VDD, 1.57% VSS (from the check's voltage files) | runs/signoff_8cdf6bc.rst, runs/ir_grid.rst |
+| DRC, LVS, routing | clean | pass | runs/signoff_8cdf6bc.rst |
+| clock insertion at SS | at most 350 ps | core_clk 349.2, mc_clk 304.3, cfg_clk 333.7 ps | runs/signoff_8cdf6bc.rst |
+| clock skew with SRAM pins | at most 80 ps | core_clk 77.4, mc_clk 58.4 ps (SS) | runs/signoff_8cdf6bc.rst |
+| cfg_clk against core_clk at the registers between them | within 20 ps | up to 16.3 ps, mean 5.4 ps (SS) | runs/signoff_8cdf6bc.rst |
+| OCC pulses, routed, SDF at SS and FF | two a capture, phases at least 45% | 10 of 10 captures, narrowest phases 521 ps (core_clk) and 593 ps (mc_clk) | runs/signoff_8cdf6bc.rst |
+| scan_en fall at every SE pin before its controller's launch pulse, at SS and FF | met | 2,421.6 ps (core_clk) and 2,870.3 ps (mc_clk) to spare at SS, 2,716.5 and 3,130.9 ps at FF | runs/signoff_8cdf6bc.rst |
+| SLVT share | at most 25% of cells | 13.5% | runs/signoff_8cdf6bc.rst |
+| scan shift through every chain | pattern out with length and inversion | 24 of 24 chains, longest 820 flops | runs/signoff_8cdf6bc.rst |
+| power on the workload | none given | 79.8 mW | runs/signoff_8cdf6bc.rst |
+| placed instances | about 50,000 (estimate); corrected plan 78,000 before the tree | 78,745 routed logic cells (taps, fill and decaps left out) | runs/signoff_8cdf6bc.rst |
+| hold buffers | 3,000 (corrected plan) | 1,404 (1,272 after the tree, 132 at global route), and 102 cells added or resized in the ECO with 48 clock pads and 3 slew buffers | runs/signoff_8cdf6bc.rst |
+| starting utilization | 52% | 52.4% of the frozen core (die 176.256 x 220.32 um), 54.7% routed | runs/signoff_8cdf6bc.rst |
+| outline | 1.25 times as tall as wide, die at most 39,000 um2 | 1.25, 38,833 um2 | runs/signoff_8cdf6bc.rst |
+| mutants caught | 85% of 30, 70% of 20 in control | 97% (29 of 30), 100% (20 of 20); survivor 21 has no legal test at the ports | runs/signoff_8cdf6bc.rst |
+| RTL coverage | 90% lines and branches | 99.8% of lines and branches; the one uncovered branch is xlat's unreachable state default | runs/signoff_8cdf6bc.rst |
+| CI | about 20 minutes | 1,332 s (22 min) for commit 8cdf6bc, beside a sign-off run on seven cores; 1,278 s for 1bb5395, alone | .ci/run on a clean checkout |
 
-Every routed figure comes from the clean sign-off run of commit 7e0232e (release 1.1), as do the layout picture and
-the IR map in runs/ir_grid.rst. Release 1.0's figures are in runs/signoff_e9ea3bb.rst.
+Every routed figure comes from the sign-off of the layout of 8cdf6bc, as do the layout picture and the IR map in
+runs/ir_grid.rst. Release 1.1's figures are in runs/signoff_7e0232e.rst and release 1.0's in runs/signoff_e9ea3bb.rst.
+Setup lost 34 ps against release 1.1 (+60.6 ps), on a path from the tag FIFO to a clock gate's enable, and core_clk's
+insertion is 0.8 ps inside its limit.
 
 The figures rest on the kit's typical-only SRAM views, derated by 10%, so the SRAM paths are estimates.
 
@@ -79,11 +81,8 @@ four-state Icarus run and the OCC pulse bench beside the flow through global pla
 flops, placement with stitched chains), then the placed checks in every mode (unconstrained endpoints, unmatched
 constraints, illegal macros, unconnected supplies), the floorplan and scan check, `signoff run --early` on the placed
 database, and the same own checks on deliberately damaged copies, each of which must fail. `.ci/run` on a clean
-checkout of commit 7bc8a91 took 1,379 s, of commit e9ea3bb, on three cores beside a flow run on the other twelve,
-1,755 s, of commit aade60f 1,167 s, of commit ee7fdfd, on four cores beside a flow run, 1,753 s, and of commit
-9a6c67d, on three cores beside a flow run, 1,934 s, of commit 47a19f0, alone, 1,297 s, of commit 1bb5395, alone,
-1,278 s, and of commits d99a461 and 837a755, beside a flow run on ten cores, 1,531 s and 1,815 s (6 of 6 passed
-each time).
+checkout took 1,167 s to 1,934 s on the ten commits timed from 7bc8a91 on, alone or beside a flow run; on commit
+8cdf6bc, beside a sign-off run on seven cores, 6 of 6 steps passed in 1,332 s.
 
 Other targets: `make model` (both Murphi models, about 70 s; `make -C model unfixed` shows the counterexamples on the
 old rules), `make cases` (regenerates tests/cases from the reference model), `make bench`, `make mutants`, `make
@@ -96,8 +95,9 @@ Sign-off
 and detailed route, the hold ECO on the routed database, fill), then runs `signoff run signoff/handaxe_pce.toml` and
 every own check on the result. No step stops the others, and the status of each is printed at the end. `make
 signoff-checks` runs the checks alone on the layout in build/. `NUM_CORES` and
-`FLOW_CPUS` set the flow's threads and cores. On 14 threads the GDS took 2 h 51 min and 3 h 01 min (runs of f85ce57
-and 7e0232e), of it the two detailed routes 1 h to 1 h 10 min each at up to 37 GB, and the checks 28 and 34 min more.
+`FLOW_CPUS` set the flow's threads and cores. On 14 threads the GDS took 2 h 51 min, 3 h 01 min and 2 h 42 min (runs of
+f85ce57, 7e0232e and acd5a5a), of it the two detailed routes 1 h to 1 h 10 min each at up to 37 GB, and the checks 28
+to 38 min more.
 The own checks cover the targets that the command does not measure:
 
 | check | target | make target |
@@ -111,10 +111,10 @@ The own checks cover the targets that the command does not measure:
 | scripts/xcheck.py | no control output unknown after reset, four-state, on the RTL and on the netlists | `xcheck`, `xcheck-final` |
 | scripts/check_views.tcl | the abstract and Liberty in a small top: routed to and across, timed against flat timing at SS and FF | `handoff-checked` |
 
-The hold ECO runs on the routed database: extraction in a session of its own (flow/eco_extract.tcl), clock pads and
-hold repair in func and then in shift (flow/eco_hold.tcl, flow/eco_clock.tcl), a detailed route of every net but the
-supplies again on the global route's guides (flow/eco_route.tcl), rounds of a second route of both nets of any marker
-left where a changed net meets an untouched one (flow/eco_clean.tcl), and a threshold-voltage trim on the extracted
+The hold ECO runs on the routed database: extraction in a session of its own (flow/eco_extract.tcl), a slew repair
+on the extracted wires, clock pads and hold repair in func and then in shift (flow/eco_hold.tcl, flow/eco_clock.tcl),
+a detailed route of every net but the supplies again on the global route's guides (flow/eco_route.tcl), rounds of a
+second route of both nets of any marker left where a changed net meets an untouched one (flow/eco_clean.tcl), and a threshold-voltage trim on the extracted
 result, of the clock pads and the tree buffers ahead of them for the cfg_clk match and of data-path cells for hold
 (flow/eco_trim.tcl). Its causes, fixes and figures are in runs/eco_hold.rst. Until d78b0c4 the ECO did not repeat at a
 fixed thread count: two clock pads could swap names from run to run, and the ECO route's first pass then read 30,415
@@ -123,7 +123,12 @@ database each time (runs/eco_hold.rst, "Repeatability"). In the ECO of 919b7af o
 in the clean run of 7e0232e, every count from synthesis to the trim was the same. The shift pass came in with 8d0794e,
 after a shift-mode hold path between mc_clk's and cfg_clk's domains missed by 3.3 ps at FF (runs/eco_hold.rst, "Shift
 mode"). Since 919b7af the repair times each pad with the wire in front of it ("Pad wires in the repair"), and since
-aebe06f the trim mends hold misses that the ECO route leaves ("Hold after the ECO route").
+aebe06f the trim mends hold misses that the ECO route leaves ("Hold after the ECO route"). The slew repair came in with
+c08ee35 and 8cdf6bc, after 75 pins of one routed net of xlat read up to 0.342 ns against the 0.32 ns limit at SS
+("Slew on the routed wires").
+
+No ECO script or metal patch outside the flow exists: every change to the routed database is made by the ECO stages
+above.
 
 Each of the own checks was seen to fail on a damaged input. The IR feed points in the sign-off configuration come from
 `scripts/feed_points.py` and follow the floorplan, so they are regenerated when the outline changes.
@@ -155,7 +160,7 @@ and cfg resets loaded the reset values of TIMING0 and TIMING1 into the issue uni
 was still offered started the region. The reset_cfg and registers runs of the bench test each of the three, fail on
 the RTL of release 1.1 and pass on e4f3dd5.
 
-signoff/pending is empty: no item is open. The RTL of e4f3dd5 has had `signoff run` only for its function checks (bench, mutants, coverage).
+signoff/pending is empty: no item is open.
 
 Release 1.1
 -----------
