@@ -243,7 +243,7 @@ Normal operation
 ----------------
 
 A descriptor is taken into the 64-entry queue, translated and given a region entry. While translation waits, the
-block takes 67 descriptors. From the cycle after allocation
+block takes 67 or 68 descriptors. From the cycle after allocation
 every host read that overlaps the region is held. The block then waits until every read that it accepted before the
 allocation and that overlaps the region has left on hostrd and has been reported on m2s_sent. Only then does it send
 one BISnp for the whole region. After the matching BIRsp, and at least ten core_clk cycles after the last such read
@@ -254,7 +254,7 @@ Reads that overlap no allocated region leave on hostrd four core_clk cycles afte
 hostrd_ready has stayed high and no released read takes the port first. m2s_sent_valid pulses with the read's tag in
 the cycle after its hostrd transfer, which is never later than the first cycle of a BISnp that waited for it. Reads
 can leave in an order other than the one they came in. Released reads take the port one at a time, each
-within eight cycles of its release or of the departure of the one before it, whichever is later, not counting cycles
+within nine cycles of its release or of the departure of the one before it, whichever is later, not counting cycles
 in which hostrd_ready is low.
 
 The issue unit keeps four credits for each bank, so at most four commands of a bank are unexecuted at any time. It
