@@ -4,8 +4,8 @@ Handaxe-PCE integration
 Handaxe-PCE is one flat hard block of 176.256 x 220.32 um with routing on M1 to M7. Its ports, clocks and budgets
 are given in the Handaxe-PCE interface, section Ports, and its clocks and modes in the Handaxe-PCE specification,
 section Clocks and modes. This note covers what the top must provide around it. Every figure below comes from the
-sign-off of the layout of commit 8cdf6bc (the last run), on its database after the hold ECO, unless another run is
-named; the record "Sign-off of the layout of 8cdf6bc" tells how that layout was made.
+clean sign-off run of commit 5869fbe (the last run), on its database after the hold ECO, unless another run is
+named; the record "Clean sign-off of 5869fbe" gives its figures.
 
 Pins
 ----

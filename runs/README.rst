@@ -27,6 +27,7 @@ layout_e4f3dd5         ac46242    global route .                .       .       
 layout_e4f3dd5         bffb69b    global route .                .       .        0         .    38,833 (die)
 signoff_8cdf6bc        acd5a5a    routed, ECO  +17.5 ps         0       +1.0     0         0    38,833 (die)
 signoff_8cdf6bc        8cdf6bc    ECO again    +26.2 ps         0       +1.4     0         0    38,833 (die)
+signoff_5869fbe        5869fbe    routed, ECO  +26.2 ps         0       +1.4     0         0    38,833 (die)
 =====================  =========  ===========  ===============  ======  =======  ========  ===  ============
 
 Slack at placement is with placement parasitics and ideal clocks, setup at SS (0.63 V, 100 C) in func mode with scan
@@ -36,7 +37,8 @@ design area (cells, taps and macros) for the two placement runs. The tree trials
 signoff_7e0232e is release 1.1, the clean run that signed off (SIGNOFF PASS, also under --release). The
 layout_e4f3dd5 rows are flows of the RTL of e4f3dd5 up to global routing; the last one routes without overflow. The
 two rows of signoff_8cdf6bc are one clean run of acd5a5a, whose sign-off failed on slew, an unlisted crossing and
-the record, and its ECO run again at 8cdf6bc on the same routed database, which signed off. The two rows of signoff_919b7af are one clean run of f85ce57 and its ECO run again at 919b7af on the same routed
+the record, and its ECO run again at 8cdf6bc on the same routed database, which signed off. signoff_5869fbe is the
+clean run of the final commit, which makes the same layout in one pass and signs off, also under --release. The two rows of signoff_919b7af are one clean run of f85ce57 and its ECO run again at 919b7af on the same routed
 database; both miss hold at FF (runs/signoff_919b7af.rst). The rebuild row is the ECO repair session's plan before its route, hold at FF, and its DRC column counts the markers
 that the flow's detailed route left (3 after the ECO route); that run was stopped (runs/rebuild_9716d13.rst). The
 two rows of signoff_8d0794e are one clean run of e2e5680 and its ECO run again at 8d0794e on the same routed
@@ -82,6 +84,7 @@ signoff_7e0232e    7e0232e    clean run, hold trim after  341.7, 73.5 ps     305
                               the ECO route
 signoff_8cdf6bc    8cdf6bc    slew repair in the ECO, on  349.2, 77.4 ps     304.3, 58.4 ps     16.3 ps      1,404
                               the route of acd5a5a
+signoff_5869fbe    5869fbe    clean run, same layout      349.2, 77.4 ps     304.3, 58.4 ps     16.3 ps      1,404
 =================  =========  ==========================  =================  =================  ===========  ============
 
 The sign-off rows' tree figures are from the routed database with its SPEF, and their hold buffers are those of the
@@ -94,4 +97,4 @@ Records: synth_depth32.rst, place_ci.rst, ci_1cff205.rst, cts_tree.rst, route_fi
 cts_balance.rst, cts_insertion.rst, ir_feed.rst, signoff_clean.rst, cts_structure.rst, hold_size.rst, ir_grid.rst,
 rtl_proof.rst, eco_hold.rst, signoff_890aba8.rst, signoff_7bc8a91.rst, signoff_f625a45.rst,
 signoff_b0c6725.rst, signoff_0bc63db.rst, signoff_e9ea3bb.rst, rebuild_9716d13.rst, signoff_8d0794e.rst, signoff_919b7af.rst,
-signoff_7e0232e.rst, layout_e4f3dd5.rst, signoff_8cdf6bc.rst.
+signoff_7e0232e.rst, layout_e4f3dd5.rst, signoff_8cdf6bc.rst, signoff_5869fbe.rst.

@@ -6,8 +6,8 @@ fresh clone of acd5a5a, with build/ empty and the locked limits beside it, ran f
 and its checks; ``signoff run`` then failed on electrical, crossings and record (first table below). Commits c08ee35
 and 8cdf6bc changed the ECO and the crossing list only, so the ECO of 8cdf6bc ran again on that run's routed database
 (``make do-eco``, then the finish stage and the GDS, 08:00 to 09:22), and the checks ran on its GDS. No stage before
-the ECO reads a file that those commits changed but flow/config.mk, which gained one ECO setting. A clean ``make
-signoff`` of 8cdf6bc from an empty build/ has not been run.
+the ECO reads a file that those commits changed but flow/config.mk, which gained one ECO setting. The clean ``make
+signoff`` of 5869fbe later made the same layout in one pass (runs/signoff_5869fbe.rst).
 
 Flow
 ----

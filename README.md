@@ -9,11 +9,9 @@ level, `handaxe_pce`, in ASAP7 with nine SRAM macros, three functional clocks pl
 shift, capture).
 
 The RTL of e4f3dd5, which mends three faults of release 1.1 (section RTL freeze), is signed off on the layout of
-commit 8cdf6bc: `signoff run --release` with the locked limits beside it gives SIGNOFF PASS, and every own check
-passes (runs/signoff_8cdf6bc.rst). That layout is the clean `make signoff` of commit acd5a5a up to the detailed route
-and the ECO of 8cdf6bc on its routed database; 8cdf6bc adds a slew repair to the ECO and a crossing entry, and changes
-nothing that the earlier stages read but one ECO setting. A clean `make signoff` of 8cdf6bc from an empty build/ has
-not been run. The figures below come from that layout.
+commit 5869fbe: a clean `make signoff` from an empty build/ ends in SIGNOFF PASS with every own check passing, and
+`signoff run --release` with the locked limits beside it passes as well (runs/signoff_5869fbe.rst). The figures below
+come from that run.
 
 ![routed layout](runs/routed.png)
 
@@ -22,31 +20,32 @@ Targets against measured results
 
 | target | specification | measured | run |
 |---|---|---|---|
-| read checks per 1000 core_clk cycles | 1000 | 1000 | bench `test=workload`, sign-off run of 8cdf6bc |
-| commands per 1000 mc_clk cycles | 1000 | 1000 | bench `test=workload`, sign-off run of 8cdf6bc |
-| setup, routed, every mode at SS, TT, FF | met | +26.2 ps worst (SS) | runs/signoff_8cdf6bc.rst |
-| hold, routed, every mode at SS, TT, FF | met | +1.4 ps worst (FF) | runs/signoff_8cdf6bc.rst |
-| slew, capacitance, fanout | Liberty's and the SDC's | no pin over its limit | runs/signoff_8cdf6bc.rst |
-| static IR drop | 3% per rail | 1.63% VDD, 1.57% VSS (from the check's voltage files) | runs/signoff_8cdf6bc.rst, runs/ir_grid.rst |
-| DRC, LVS, routing | clean | pass | runs/signoff_8cdf6bc.rst |
-| clock insertion at SS | at most 350 ps | core_clk 349.2, mc_clk 304.3, cfg_clk 333.7 ps | runs/signoff_8cdf6bc.rst |
-| clock skew with SRAM pins | at most 80 ps | core_clk 77.4, mc_clk 58.4 ps (SS) | runs/signoff_8cdf6bc.rst |
-| cfg_clk against core_clk at the registers between them | within 20 ps | up to 16.3 ps, mean 5.4 ps (SS) | runs/signoff_8cdf6bc.rst |
-| OCC pulses, routed, SDF at SS and FF | two a capture, phases at least 45% | 10 of 10 captures, narrowest phases 521 ps (core_clk) and 593 ps (mc_clk) | runs/signoff_8cdf6bc.rst |
-| scan_en fall at every SE pin before its controller's launch pulse, at SS and FF | met | 2,421.6 ps (core_clk) and 2,870.3 ps (mc_clk) to spare at SS, 2,716.5 and 3,130.9 ps at FF | runs/signoff_8cdf6bc.rst |
-| SLVT share | at most 25% of cells | 13.5% | runs/signoff_8cdf6bc.rst |
-| scan shift through every chain | pattern out with length and inversion | 24 of 24 chains, longest 820 flops | runs/signoff_8cdf6bc.rst |
-| power on the workload | none given | 79.8 mW | runs/signoff_8cdf6bc.rst |
-| placed instances | about 50,000 (estimate); corrected plan 78,000 before the tree | 78,745 routed logic cells (taps, fill and decaps left out) | runs/signoff_8cdf6bc.rst |
-| hold buffers | 3,000 (corrected plan) | 1,404 (1,272 after the tree, 132 at global route), and 102 cells added or resized in the ECO with 48 clock pads and 3 slew buffers | runs/signoff_8cdf6bc.rst |
-| starting utilization | 52% | 52.4% of the frozen core (die 176.256 x 220.32 um), 54.7% routed | runs/signoff_8cdf6bc.rst |
-| outline | 1.25 times as tall as wide, die at most 39,000 um2 | 1.25, 38,833 um2 | runs/signoff_8cdf6bc.rst |
-| mutants caught | 85% of 30, 70% of 20 in control | 97% (29 of 30), 100% (20 of 20); survivor 21 has no legal test at the ports | runs/signoff_8cdf6bc.rst |
-| RTL coverage | 90% lines and branches | 99.8% of lines and branches; the one uncovered branch is xlat's unreachable state default | runs/signoff_8cdf6bc.rst |
-| CI | about 20 minutes | 1,332 s (22 min) for commit 8cdf6bc, beside a sign-off run on seven cores; 1,278 s for 1bb5395, alone | .ci/run on a clean checkout |
+| read checks per 1000 core_clk cycles | 1000 | 1000 | bench `test=workload`, sign-off run of 5869fbe |
+| commands per 1000 mc_clk cycles | 1000 | 1000 | bench `test=workload`, sign-off run of 5869fbe |
+| setup, routed, every mode at SS, TT, FF | met | +26.2 ps worst (SS) | runs/signoff_5869fbe.rst |
+| hold, routed, every mode at SS, TT, FF | met | +1.4 ps worst (FF) | runs/signoff_5869fbe.rst |
+| slew, capacitance, fanout | Liberty's and the SDC's | no pin over its limit | runs/signoff_5869fbe.rst |
+| static IR drop | 3% per rail | 1.63% VDD, 1.57% VSS (from the check's voltage files) | runs/signoff_5869fbe.rst, runs/ir_grid.rst |
+| DRC, LVS, routing | clean | pass | runs/signoff_5869fbe.rst |
+| clock insertion at SS | at most 350 ps | core_clk 349.2, mc_clk 304.3, cfg_clk 333.7 ps | runs/signoff_5869fbe.rst |
+| clock skew with SRAM pins | at most 80 ps | core_clk 77.4, mc_clk 58.4 ps (SS) | runs/signoff_5869fbe.rst |
+| cfg_clk against core_clk at the registers between them | within 20 ps | up to 16.3 ps, mean 5.4 ps (SS) | runs/signoff_5869fbe.rst |
+| OCC pulses, routed, SDF at SS and FF | two a capture, phases at least 45% | 10 of 10 captures, narrowest phases 521 ps (core_clk) and 593 ps (mc_clk) | runs/signoff_5869fbe.rst |
+| scan_en fall at every SE pin before its controller's launch pulse, at SS and FF | met | 2,421.6 ps (core_clk) and 2,870.3 ps (mc_clk) to spare at SS, 2,716.5 and 3,130.9 ps at FF | runs/signoff_5869fbe.rst |
+| SLVT share | at most 25% of cells | 13.5% | runs/signoff_5869fbe.rst |
+| scan shift through every chain | pattern out with length and inversion | 24 of 24 chains, longest 820 flops | runs/signoff_5869fbe.rst |
+| power on the workload | none given | 79.8 mW | runs/signoff_5869fbe.rst |
+| placed instances | about 50,000 (estimate); corrected plan 78,000 before the tree | 78,745 routed logic cells (taps, fill and decaps left out) | runs/signoff_5869fbe.rst |
+| hold buffers | 3,000 (corrected plan) | 1,404 (1,272 after the tree, 132 at global route), and 102 cells added or resized in the ECO with 48 clock pads and 3 slew buffers | runs/signoff_5869fbe.rst |
+| starting utilization | 52% | 52.4% of the frozen core (die 176.256 x 220.32 um), 54.7% routed | runs/signoff_5869fbe.rst |
+| outline | 1.25 times as tall as wide, die at most 39,000 um2 | 1.25, 38,833 um2 | runs/signoff_5869fbe.rst |
+| mutants caught | 85% of 30, 70% of 20 in control | 97% (29 of 30), 100% (20 of 20); survivor 21 has no legal test at the ports | runs/signoff_5869fbe.rst |
+| RTL coverage | 90% lines and branches | 99.8% of lines and branches; the one uncovered branch is xlat's unreachable state default | runs/signoff_5869fbe.rst |
+| CI | about 20 minutes | 2,072 s (35 min) for commit 5869fbe on seven cores, beside a sign-off run; 1,278 s for 1bb5395, alone | .ci/run on a clean checkout |
 
-Every routed figure comes from the sign-off of the layout of 8cdf6bc, as do the layout picture and the IR map in
-runs/ir_grid.rst. Release 1.1's figures are in runs/signoff_7e0232e.rst and release 1.0's in runs/signoff_e9ea3bb.rst.
+Every routed figure and the layout picture come from the clean run of 5869fbe. Its netlist and parasitics are those
+of the layout of 8cdf6bc (runs/signoff_8cdf6bc.rst), whose sign-off drew the IR map in runs/ir_grid.rst. Release
+1.1's figures are in runs/signoff_7e0232e.rst and release 1.0's in runs/signoff_e9ea3bb.rst.
 Setup lost 34 ps against release 1.1 (+60.6 ps), on a path from the tag FIFO to a clock gate's enable, and core_clk's
 insertion is 0.8 ps inside its limit.
 
@@ -82,7 +81,7 @@ flops, placement with stitched chains), then the placed checks in every mode (un
 constraints, illegal macros, unconnected supplies), the floorplan and scan check, `signoff run --early` on the placed
 database, and the same own checks on deliberately damaged copies, each of which must fail. `.ci/run` on a clean
 checkout took 1,167 s to 1,934 s on the ten commits timed from 7bc8a91 on, alone or beside a flow run; on commit
-8cdf6bc, beside a sign-off run on seven cores, 6 of 6 steps passed in 1,332 s.
+5869fbe, on seven cores beside a sign-off run, 6 of 6 steps passed in 2,072 s.
 
 Other targets: `make model` (both Murphi models, about 70 s; `make -C model unfixed` shows the counterexamples on the
 old rules), `make cases` (regenerates tests/cases from the reference model), `make bench`, `make mutants`, `make
@@ -94,10 +93,9 @@ Sign-off
 `make signoff` rebuilds the layout from a clean checkout to GDS (synthesis, floorplan, placement, clock tree, global
 and detailed route, the hold ECO on the routed database, fill), then runs `signoff run signoff/handaxe_pce.toml` and
 every own check on the result. No step stops the others, and the status of each is printed at the end. `make
-signoff-checks` runs the checks alone on the layout in build/. `NUM_CORES` and
-`FLOW_CPUS` set the flow's threads and cores. On 14 threads the GDS took 2 h 51 min, 3 h 01 min and 2 h 42 min (runs of
-f85ce57, 7e0232e and acd5a5a), of it the two detailed routes 1 h to 1 h 10 min each at up to 37 GB, and the checks 28
-to 38 min more.
+signoff-checks` runs the checks alone on the layout in build/. `NUM_CORES` and `FLOW_CPUS` set the flow's threads and
+cores. On 14 threads the GDS took 2 h 51 min, 3 h 01 min, 2 h 42 min and 2 h 58 min (runs of f85ce57, 7e0232e, acd5a5a
+and 5869fbe), of it the two detailed routes 1 h to 1 h 12 min each at up to 37 GB, and the checks 27 to 38 min more.
 The own checks cover the targets that the command does not measure:
 
 | check | target | make target |
