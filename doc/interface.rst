@@ -251,11 +251,12 @@ left, the region's commands are sent on pim_cmd. When the memory controller has 
 each), the region retires: its completion is queued and the reads held on it are released.
 
 Reads that overlap no allocated region leave on hostrd four core_clk cycles after they were taken on m2s_req, when
-hostrd_ready has stayed high and no released read takes the port first. m2s_sent_valid pulses with the read's tag in
-the cycle after its hostrd transfer, which is never later than the first cycle of a BISnp that waited for it. Reads
-can leave in an order other than the one they came in. Released reads take the port one at a time, each
-within nine cycles of its release or of the departure of the one before it, whichever is later, not counting cycles
-in which hostrd_ready is low.
+hostrd_ready has stayed high and no released read takes the port first. A passing read that a released read delays
+parks in the hold buffer and is released at once. A read that finds hostrd_ready low can park and be released the same
+way. m2s_sent_valid pulses with the read's tag in the cycle after its hostrd transfer, which is never later than the
+first cycle of a BISnp that waited for it. Reads can leave in an order other than the one they came in. Released reads
+take the port one at a time, each within nine cycles of its release or of the departure of the one before it,
+whichever is later, not counting cycles in which hostrd_ready is low.
 
 The issue unit keeps four credits for each bank, so at most four commands of a bank are unexecuted at any time. It
 sends at most one command each mc_clk cycle, chosen round-robin among banks whose next command meets its timers and

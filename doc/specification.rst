@@ -77,13 +77,14 @@ cycle N and from the masks in C3 and the hold buffer, so a read never waits on a
 (DR-1).
 
 m2s_req_ready comes from a register driven by a reservation count. Every accepted read reserves a hold-buffer entry,
-and returns it when it leaves C3 without parking or when it is released from the hold buffer. Ready for the next
-cycle is high only while one entry stays unreserved after this cycle's acceptance, so every read in C1 to C3 always
-has an entry (DR-2). The count takes every cycle in which m2s_req_ready is high as an acceptance, so with 15 entries
-reserved and no read offered ready is high every other cycle. When hostrd_ready is low an unconflicted read parks
-with an empty mask and leaves as soon as the port is free. At one conflict-free read per cycle at most five entries are reserved, so the full rate holds.
-A released read takes hostrd in a cycle with no passing read. After eight cycles of waiting it takes the port anyway,
-and the passing read in C3 parks with an empty mask on the entry it already reserved.
+and returns it when it leaves C3 without parking or when it is released from the hold buffer. Ready for the next cycle
+is high only while one entry stays unreserved after this cycle's acceptance, so every read in C1 to C3 always has an
+entry (DR-2). The count takes every cycle in which m2s_req_ready is high as an acceptance, so with 15 entries reserved
+and no read offered ready is high every other cycle. When hostrd_ready is low and C4 is full, an unconflicted read
+parks with an empty mask and is released at once. At one conflict-free read per cycle at most five entries are
+reserved, so the full rate holds. A released read takes hostrd in a cycle with no passing read. After eight cycles of
+waiting it takes the port anyway, and the passing read in C3 parks with an empty mask on the entry it already
+reserved.
 
 Each read also carries a blocking mask: the regions allocated while it was inside the block and that it overlaps.
 The bits are set one cycle after the allocation, for the reads then in C3, C4 and the hold buffer, which covers the
